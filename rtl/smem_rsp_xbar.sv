@@ -28,16 +28,23 @@ module smem_rsp_xbar (
   output logic [3:0][1:0]     west_status
 );
 
-  // registers hold no defined value before the first reset, so the checks wait for one
-  logic reset_seen = 1'b0;
-  logic checking;
+  // Registers hold no defined value before the first reset, and a random power-on state of the reset synchronizer
+  // can give a one-cycle reset pulse ahead of the real one, before the partitions are reset. The checks are armed
+  // after four consecutive reset cycles and stay armed.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       armed;
+  logic       checking;
+
+  assign armed = reset_cycles == 3'd4;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (!armed && rst_n)
+      reset_cycles <= 3'd0;
+    else if (!armed)
+      reset_cycles <= reset_cycles + 3'd1;
   end
 
-  assign checking = rst_n && reset_seen;
+  assign checking = rst_n && armed;
 
   localparam int WIDTH = 168;
   localparam logic [2:0] CREDITS = 3'd7;
