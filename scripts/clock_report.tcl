@@ -35,7 +35,7 @@ set registers {}
 set latencies {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $cell]} continue
+  if {[string match ICG* $cell] || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
   dict set registers [get_full_name [get_cells -of_objects $pin]] [latency $pin]
   lappend latencies [dict get $registers [get_full_name [get_cells -of_objects $pin]]]
 }

@@ -69,8 +69,36 @@ dict for {name members} $clock_nets {
   lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $name]
 }
 set order {}
-foreach name [serpentine $centres [expr {4 * $band}]] {
-  lappend order {*}[serpentine [dict get $clock_nets $name] $band]
+if {[info exists ::scan_chains_end_west] && $::scan_chains_end_west} {
+  # A level whose scan ports lie on its west edge: the flops are cut into stripes of equal count from north to
+  # south, one a chain, and each stripe runs from east to west, by the centres of its clock nets' groups and then
+  # by flop, so that every chain ends near its scan_out port.
+  set entries {}
+  dict for {name members} $clock_nets {
+    foreach member $members { lappend entries [list {*}$member $name] }
+  }
+  set entries [lsort -integer -decreasing -index 1 $entries]
+  set total [llength $entries]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set stripe [lrange $entries [expr {($total * $chain) / $chains}] [expr {($total * ($chain + 1)) / $chains - 1}]]
+    set groups [dict create]
+    foreach entry $stripe {
+      dict lappend groups [lindex $entry 3] $entry
+    }
+    set keyed {}
+    dict for {name members} $groups {
+      set x 0.0
+      foreach member $members { set x [expr {$x + [lindex $member 0]}] }
+      set x [expr {$x / [llength $members]}]
+      foreach member $members { lappend keyed [list $x [lindex $member 0] [lindex $member 2]] }
+    }
+    set keyed [lsort -real -decreasing -index 0 [lsort -integer -decreasing -index 1 $keyed]]
+    lappend order {*}[lmap entry $keyed {lindex $entry 2}]
+  }
+} else {
+  foreach name [serpentine $centres [expr {4 * $band}]] {
+    lappend order {*}[serpentine [dict get $clock_nets $name] $band]
+  }
 }
 
 # A synchronizer's first stage is followed by its own second stage, so that its output reaches no other flop.

@@ -61,7 +61,11 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/supplies.tcl
 # clock tree
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-# The partitions' clock pins are sinks like the top's registers. With their insertion delay taken into account,
-# the tree builder put up to 860 ps of delay buffers ahead of the top's registers and left 510 ps of skew.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# The tree builder clocks the top's registers alone. The partitions' root gates are taken off the clock net
+# before it runs and fed afterwards by a trunk of their own (clock_trunk.tcl), early by the partition's insertion
+# delay, because the builder balanced them neither with nor without that delay.
+export PRE_CTS_TCL = $(FLOW_DIR)/knoll_smem/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/knoll_smem/cts_post.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/knoll_smem/grt_repair.tcl
