@@ -329,6 +329,23 @@ register. The enable can therefore come from registers at the column, with a
 short path to its gate. The column registers are balanced against the partition's
 insertion delay, which is taken from the partition's timing view.
 
+Top clock tree
+--------------
+
+The top's registers and stage gates are clocked by the tree builder's tree. The
+eight root gates and the control-clock gate are not part of it: a driver at the
+``clk`` port feeds a trunk of one repeater per column on the spine's centre
+line, a column buffer, and a tap buffer beside each root gate, and the
+control-clock gate has its own tap next to the port. Each partition's pin must
+see the clock earlier than the top's registers by the partition's insertion
+delay at the slow corner (``max_clock_tree_path`` of its slow view, 261 ps for
+the present partition), and the control-clock gate earlier by the delay of its
+own tree. The script measures both against the mean arrival at the top's
+registers and places delay buffers ahead of the early taps and, where the
+eastern column is still late, ahead of the top's tree. The registers behind
+every gate then lie within 16 ps of the top's mean at the slow corner, at a
+mean insertion delay of about 800 ps (estimated wires).
+
 Stage gating
 ------------
 
