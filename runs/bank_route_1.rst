@@ -58,3 +58,23 @@ passed: eight chains of 676 or 677 flops, every bit of a flushed pattern
 checked, with the four-state run in Icarus. In the DR-11 capture cycle with
 the gate of P1 held low, 18 of the 41 flops behind that gate unload different
 data than with the gate free.
+
+Recorded sign-off run
+---------------------
+
+``signoff run signoff/smem_bank.toml --record -j 3`` on the same databases, with the RTL and testbench of commit
+fc16252 (top assertions armed after four reset cycles), took 81 minutes beside the top's runs and wrote 26
+figures to ``runs/signoff.csv``. Verdict SIGNOFF FAIL: 25 checks pass, DRC among them (4,654 s into the run),
+electrical and gatesim stay open under their pending rows, and record failed only because its own pending row
+was still listed (now removed). Electrical is unchanged (slew on the constant net, three ``scan_out`` ports
+without a buffer). Gatesim passes 20 of 22 runs: the assertions no longer stop the runs, and test ``errors``
+fails on both netlists at cycle 202, where the power-on scrub has already reported a row with random contents::
+
+    OPEN  gatesim      20 of 22 items passed, 4698 s
+            fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL 2 errors, after: ERROR cycle 202:
+            error status: register 0x08 reads 0x00000006, expected 0x00000000
+
+An ECO stage for the two electrical misses (constant nets to their own tie cells, a buffer at each such
+``scan_out``) was run on a copy of the routed database. It added 522 cells and rerouted 529 nets, and the
+router left 407 violations after about two and a half hours, so the stage is not in the flow yet and the
+partition of this landing has no ECO.

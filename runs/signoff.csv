@@ -1,0 +1,27 @@
+name,figure,value
+smem_bank,bench_cycles,3093
+smem_bank,bench_held_rmt_local_gbps,38.4
+smem_bank,bench_idle_end_ns,20496.2
+smem_bank,bench_idle_sram_enable_pct,0.05
+smem_bank,bench_idle_start_ns,16.2
+smem_bank,bench_one_port_end_ns,3816.2
+smem_bank,bench_one_port_gbps,12.8
+smem_bank,bench_one_port_sram_enable_pct,12.33
+smem_bank,bench_one_port_start_ns,1316.2
+smem_bank,bench_stream_gbps,51.2
+smem_bank,bench_workload_end_ns,3816.2
+smem_bank,bench_workload_gbps,51.2
+smem_bank,bench_workload_sram_enable_pct,49.17
+smem_bank,bench_workload_start_ns,1316.2
+smem_bank,cell_area_um2,4316.48
+smem_bank,core_area_um2,14201.9
+smem_bank,die_area_um2,15312.7
+smem_bank,excepted_endpoints,0
+smem_bank,exceptions,4
+smem_bank,hold_slack_ns,0.004622
+smem_bank,period_ns,1.25
+smem_bank,power_mw,30.7245
+smem_bank,setup_slack_ns,0.026552
+smem_bank,synth_cells,23512
+smem_bank,timed_endpoints,22850
+smem_bank,wire_length_um,208378
