@@ -831,8 +831,14 @@
   task automatic register_checks();
     logic [31:0] value;
     logic [1:0] response;
-    csr_expect(CSR_ID, ID_VALUE, "power-on");
-    csr_expect(CSR_SCRUB_INTERVAL, 32'h80, "power-on");
+    logic [31:0] logged;
+
+    // The first scrub tick comes 128 cycles after the reset and reads a row that was never written,
+    // so the error registers are read before it.
+    reset_values("power-on");
+    if (cycle >= 128) begin
+      board.fail($sformatf("power-on reset values read by cycle %0d, after the first scrub tick can come", cycle));
+    end
     csr_write(CSR_SCRUB_INTERVAL, 32'h0);
     csr_expect(CSR_SCRUB_INTERVAL, 32'h0, "scrub interval");
 
@@ -845,6 +851,19 @@
     csr_write(CSR_SCRUB_INTERVAL, 32'h0000_0000, 4'b1110);
     csr_expect(CSR_SCRUB_INTERVAL, 32'h0000_0034, "scrub interval, byte 0 not strobed");
     csr_write(CSR_SCRUB_INTERVAL, 32'h0);
+
+    // These intervals can start scrubs of rows with random power-on contents. Any error so far must
+    // be the scrubber's, and the log is cleared once a last tick at the old interval has passed.
+    wait_cycles(100);
+    csr_read(CSR_ERR_STATUS, value);
+    if (value !== 32'h0) begin
+      csr_read(CSR_ERR_LOG, logged);
+      if (value[2] !== 1'b1 || logged[16:15] !== 2'd1) begin
+        board.fail($sformatf("before any request, error status 0x%08h and log 0x%08h name no scrub", value,
+                             logged));
+      end
+    end
+    clear_errors();
 
     csr_write(CSR_INJ_DATA, 32'hA5A5_5A5A);
     csr_expect(CSR_INJ_DATA, 32'hA5A5_5A5A, "injection data");
