@@ -74,7 +74,7 @@ fails on both netlists at cycle 202, where the power-on scrub has already report
             fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL 2 errors, after: ERROR cycle 202:
             error status: register 0x08 reads 0x00000006, expected 0x00000000
 
-An ECO stage for the two electrical misses (constant nets to their own tie cells, a buffer at each such
-``scan_out``) was run on a copy of the routed database. It added 522 cells and rerouted 529 nets, and the
-router left 407 violations after about two and a half hours, so the stage is not in the flow yet and the
-partition of this landing has no ECO.
+An ECO for the two electrical misses (constant nets to their own tie cells, a buffer at each such
+``scan_out``) was run from the filled route of the partition. It added 522 cells and rerouted 529 nets, and
+the router left 407 violations after about two and a half hours, so the ECO wrote no database, it is not in the
+flow yet, and the partition of this landing has no ECO.

@@ -62,3 +62,17 @@ lie up to 68.4 ps from the mean, over the 62.5 ps that sign-off allows. Both are
 Hold repair after global routing stalled: from about 370 buffers on, each pass added one buffer and left two
 scan-path endpoints (``u_rsp_xbar/note_port_q[8]`` SI) 35 ps short. The run was stopped, and the repair is now
 bounded to 1% of the instances (``grt_repair.tcl``).
+
+Detailed route
+--------------
+
+``make top-route`` started from this global route with eight threads. Pin access took 10 minutes, and the first
+pass of the router had covered half of the die after 32 minutes with 13,220 violations open, the densest part
+(the west half of the spine, where the placer put the top's logic) taking 14 minutes for a tenth of the work.
+The run was stopped there so that the session could land. At this pace a full detailed route of the top takes
+about two and a half hours at eight threads, and it starts from the saved global route.
+
+The picture of the placement (``knoll_smem_placed.png``, from ``make top-congestion`` at this commit) shows the
+cause: timing-driven placement packs the top's logic into the west half of the spine, next to the ports, and
+leaves the east half nearly empty. Global route sees no overflow there (M2 38% and M4 33% of the tracks over
+the die), but the detailed router spends most of its time in that half.

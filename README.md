@@ -6,16 +6,17 @@ Knoll-SMEM is the shared memory of one GPU cluster: 64 KiB in eight banks behind
 
 ## Status
 
-Not signed off, and RTL freeze is not declared. The partition `smem_bank` has been taken through scan insertion, clock tree, routing, fill and GDS, and its first whole `signoff run` ended SIGNOFF FAIL with 25 checks passed and three failed (electrical, gatesim, record; see `signoff/pending`). The top `knoll_smem` has been placed with scan and taken through its clock tree and global route, but the stock clock tree builder leaves 370 ps of skew at the top, so its detailed route, GDS and sign-off have not been run (`runs/top_cts_1.rst`). Flat timing, the top's scan shift simulation and the size figures over all levels need the routed top and have not run on final databases. Partition layout and sign-off figures come from the build of commit 4c01b6f (RTL of 7fc9aea), top layout figures from 5eafe3f, and bench, coverage and mutant figures from 575d19f; runs/ holds the records.
+Not signed off. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message. The partition `smem_bank` has a routed database, GDS, views and a complete, recorded `signoff run` (SIGNOFF FAIL, 25 checks pass; `signoff/pending` lists each miss with its figure). The top `knoll_smem` is placed with scan, its clock tree is built around a trunk for the partitions (`runs/top_cts_2.rst`), and its global route has no overflow; its detailed route was started and stopped at half of the first pass to land, so the top has no GDS, no sign-off run, no flat timing and no scan simulation yet. The partition's last fixes (the constant net of the execute unit and the `scan_out` port buffers) were tried as an ECO on the routed partition; its router left 407 violations, so the ECO is not part of the flow yet. Partition layout figures come from the build of commit 4c01b6f (RTL of 7fc9aea), its sign-off figures from the run recorded in `runs/signoff.csv`, top layout figures from c8ce7c8, and bench, coverage and mutant figures from the recorded run (RTL and testbench of fc16252); runs/ holds the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports on four banks | 51.2 GB/s | 51.20 GB/s | bench `test=stream` |
 | Setup at SS, partition | 1.25 ns | +26.6 ps (sign-off, routed) | `runs/bank_route_1.rst` |
 | Hold at FF, partition | met | +4.6 ps (sign-off, routed) | `runs/bank_route_1.rst` |
-| Setup at SS, top | 1.25 ns | -147.7 ps at global route (flow), not signed off | `runs/top_cts_1.rst` |
+| Setup at SS, top | 1.25 ns | -79.3 ps at global route (flow, seven clock-gate enables from the remote port), not signed off | `runs/top_cts_2.rst` |
+| Top clock tree (slow, estimated wires) | partitions balanced to the top's registers | partition registers -15.4 to +4.1 ps from the top's mean of 798 ps; top registers 728 to 909 ps; port registers up to 68.4 ps from the mean (limit 62.5 ps) | `runs/top_cts_2.rst` |
 | Partition clock tree (slow, fast) | port registers within 5% | insertion 282 and 171 ps mean; port register skew 19.4 and 14.3 ps | `runs/bank_route_1.rst` |
-| Spine routing with the keep-out | no overflow | 0 overflow at global route | `runs/top_cts_1.rst` |
+| Spine routing with the keep-out | no overflow | 0 overflow at global route (15.7% of tracks) | `runs/top_cts_2.rst` |
 | Partition cells | about 23,000 | 23,512 (synthesis), 25,291 placed | `runs/bank_route_1.rst` |
 | Top cells | about 18,000 | 37,342 (synthesis); planned size corrected | `runs/bank_synthesis_lanes.rst` |
 | SLVT share | at most 32% | 19.6% partition (routed); over all levels not measured | `runs/bank_route_1.rst` |
@@ -29,11 +30,11 @@ Not signed off, and RTL freeze is not declared. The partition `smem_bank` has be
 | Coverage, lines and branches | 90% | 98.8% and 97.5% (partition); 99.3% and 98.1% (top) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
 | Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown; top not run on a final netlist | `runs/bank_route_1.rst` |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (3 checks), top not run | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL: 25 checks pass, electrical open (constant net, three `scan_out` ports without a buffer); gatesim open in the recorded run and passing 22 of 22 runs with the testbench fix of this landing (gatesim alone); top not run | `runs/signoff.csv`, `signoff/pending` |
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
-The open items of the first pass are, in order: a clock tree for the top built for its structure (root-gated partitions early by their insertion delay, gated spine branches balanced), top scan segments that end at the west edge, a port buffer on every partition `scan_out`, top assertions that wait for a full reset rather than any reset cycle (gatesim), the constant `half` input of the partition's execute unit (which hierarchical synthesis leaves as an inverter with 308 loads, 1.6 ns of slew), the top grid's via stacks (now six cuts a row for M5.W.2, to be taken by the next top floorplan), then the top's routing, sign-off, flat timing and scan simulation, and RTL freeze.
+The open items, in order: an ECO of the partition's two electrical misses that routes clean, and its new views taken to the top; the top's detailed route (about two and a half hours at eight threads, most of it in the west half of the spine, where placement packs the top's logic), final stage and whole sign-off; flat timing, the top's scan simulation, the clock report and size figures on the final databases; the clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready` (-79 ps, the gate's clock pin is about 200 ps ahead of its registers); the spread of the stock tree over the top's registers (180 ps) and the port registers' 68 ps from the mean; the top grid's via stacks for M5.W.2 (in the floorplan of this landing, not yet checked by a top DRC run).
 
 ## Tools
 
