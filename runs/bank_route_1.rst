@@ -68,7 +68,12 @@ figures to ``runs/signoff.csv``. Verdict SIGNOFF FAIL: 25 checks pass, DRC among
 electrical and gatesim stay open under their pending rows, and record failed only because its own pending row
 was still listed (now removed). Electrical is unchanged (slew on the constant net, three ``scan_out`` ports
 without a buffer). Gatesim passes 20 of 22 runs: the assertions no longer stop the runs, and test ``errors``
-fails on both netlists at cycle 202, where the power-on scrub has already reported a row with random contents::
+fails on both netlists at cycle 202. The bench's own scrub-interval tests (interval 0x34) had started a scrub of
+bank 0 row 0, which was never written and holds random contents in the gate-level run, and the scrubber reported
+it as uncorrectable (error status 0x6, one uncorrectable count); the RTL run passes because its memories start
+at zero, which encodes clean. The bench now reads the power-on values before any scrub can run and accepts
+only scrubber-reported errors before the first request (commit 66c6d7a); partition gatesim alone then passes 22
+of 22 runs::
 
     OPEN  gatesim      20 of 22 items passed, 4698 s
             fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL 2 errors, after: ERROR cycle 202:
