@@ -34,7 +34,7 @@ Not signed off. RTL freeze is declared at commit 5eac391: later RTL changes name
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
-The open items, in order: an ECO of the partition's two electrical misses that routes clean, and its new views taken to the top; the top's detailed route (about two and a half hours at eight threads, most of it in the west half of the spine, where placement packs the top's logic), final stage and whole sign-off; flat timing, the top's scan simulation, the clock report and size figures on the final databases; the clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready` (-79 ps, the gate's clock pin is about 200 ps ahead of its registers); the spread of the stock tree over the top's registers (180 ps) and the port registers' 68 ps from the mean; the top grid's via stacks for M5.W.2 (in the floorplan of this landing, not yet checked by a top DRC run). The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, which is armed by the partition's retimed reset before that reset is asserted; the top's assertions have the same kind of arming fixed.
+The open items, in order: an ECO of the partition's two electrical misses that routes clean, and its new views taken to the top; the top's detailed route (about two and a half hours at eight threads, most of it in the west half of the spine, where placement packs the top's logic), final stage and whole sign-off; flat timing, the top's scan simulation, the clock report and size figures on the final databases; the clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready` (-79 ps, the gate's clock pin is about 200 ps ahead of its registers); the spread of the stock tree over the top's registers (180 ps) and the port registers' 68 ps from the mean; the top grid's via stacks for M5.W.2 (in the floorplan of this landing, not yet checked by a top DRC run). The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, which is armed by the partition's retimed reset before that reset is asserted; the top's assertions, which had the same fault, now wait for four reset cycles.
 
 ## Tools
 
