@@ -8,6 +8,10 @@ BANK_VIEWS ?= final
 jobs := $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS)))
 NUM_CORES ?= $(if $(filter -j%,$(MAKEFLAGS)),$(if $(filter 1,$(jobs)),8,4),8)
 
+# Detailed routing is most of a level's run and runs alone beside small jobs, so it takes twelve threads, pinned,
+# since its result can depend on the thread count.
+ROUTE_CORES := 12
+
 # The platform sets DONT_USE_CELLS itself, so only the command line can add to it. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -88,7 +92,7 @@ $(eval $(call stage,bank-cts,$(bank),cts,place,$(call place_inputs,$(bank)),\
 $(eval $(call stage,bank-grt,$(bank),grt,cts,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-grt),$(call results,$(bank))/5_1_grt.odb))
 $(eval $(call stage,bank-route,$(bank),route,grt,$(call place_inputs,$(bank)),\
-	$(call orfs,$(bank),$(route_targets)),$(call results,$(bank))/5_route.odb))
+	$(call orfs,$(bank),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(bank))/5_route.odb))
 $(eval $(call stage,bank-final,$(bank),final,route,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-finish) && $(call orfs,$(bank),do-gds),$(call results,$(bank))/6_final.gds))
 
@@ -127,7 +131,7 @@ $(eval $(call stage,top-cts,$(top),cts,place,$(call place_inputs,$(top)) $(bank_
 $(eval $(call stage,top-grt,$(top),grt,cts,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),do-grt),$(call results,$(top))/5_1_grt.odb))
 $(eval $(call stage,top-route,$(top),route,grt,$(call place_inputs,$(top)),\
-	$(call orfs,$(top),$(route_targets)),$(call results,$(top))/5_route.odb))
+	$(call orfs,$(top),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(top))/5_route.odb))
 $(eval $(call stage,top-final,$(top),final,route,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),do-finish) && $(call orfs,$(top),do-gds),$(call results,$(top))/6_final.gds))
 

@@ -122,6 +122,20 @@ for {set chain 1} {$chain < $chains} {incr chain} {
 }
 lappend starts $total
 
+# the buffer master that the flow gave the other output ports
+set port_buffer_master ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set driver [driver_of [$bterm getNet]]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set port_buffer_master [[$driver getInst] getMaster]
+    break
+  }
+}
+if {$port_buffer_master eq ""} {
+  error "scan_stitch.tcl: no output port with a buffer"
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -161,5 +175,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr length
   }
   foreach load $tail_loads { $load connect $net }
+  if {[$scan_out getNet] eq $net} {
+    # the port had no buffer of its own (its tie cell was driving it), so it gets one like the other ports
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_buffer_net_$chain"]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan chain $chain: buffer [$port_buffer_master getName] added at scan_out\[$chain\]"
+  }
   puts "scan chain $chain: $length flops"
 }

@@ -49,6 +49,10 @@ export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0.54
 
 # placement
+# The spine is far from full, but the placer packed the top's logic at the platform's density of 0.60 into the west
+# half, next to the ports, where the detailed router then spent most of its time (first pass: a tenth of the work
+# in 14 of 32 minutes). A lower target spreads those clusters over more of the spine.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The placer's congestion estimate starts near 1.28 with scan flops in, and its routability loop took 24 rounds of

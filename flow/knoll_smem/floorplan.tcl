@@ -57,3 +57,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margi
 
 puts [format "floorplan: partition %.2f x %.2f um, column pitch %.3f um, spine %.2f um (%d rows), die %.2f x %.2f um" \
   $partition_width $partition_height $column_pitch $spine_height $spine_rows $die_width $die_height]
+
+# constants behind kept module boundaries, ahead of the flow's repair of tie fanout
+source [file join [file dirname [file normalize [info script]]] .. common constants.tcl]

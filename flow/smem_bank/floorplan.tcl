@@ -44,3 +44,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.2f:1), die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
+
+# constants behind kept module boundaries, ahead of the flow's repair of tie fanout
+source [file join [file dirname [file normalize [info script]]] .. common constants.tcl]
