@@ -1,8 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
 ATOMIC_LANES ?= 4
-# stage of the partition that the top's views come from: final, or place for synthesis alone
-BANK_VIEWS ?= final
+# stage of the partition that the top's flow views come from: cts, or place for synthesis alone (sign-off and the
+# top's GDS take the routed partition's)
+BANK_VIEWS ?= cts
 
 # eight threads for one run, four each when make runs two side by side
 jobs := $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS)))
@@ -96,22 +97,37 @@ $(eval $(call stage,bank-route,$(bank),route,grt,$(call place_inputs,$(bank)),\
 $(eval $(call stage,bank-final,$(bank),final,route,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-finish) && $(call orfs,$(bank),do-gds),$(call results,$(bank))/6_final.gds))
 
-# Timing views and abstract of the partition for the top, one corner per session, from the routed partition. The
-# views are written without the port driver, which the timing model would count into every arc. CI synthesizes the
-# top against views of the placed partition (BANK_VIEWS = place), whose clock tree is not built, so their timing
-# serves synthesis only. The top can be placed against views of the partition's clock tree stage (BANK_VIEWS = cts);
-# its clock tree and later stages are redone when the views change.
-bank_view_odb = $(call results,$(bank))/$(if $(filter place,$(BANK_VIEWS)),3_6_place_repair_timing,$(if \
-	$(filter cts,$(BANK_VIEWS)),4_cts,6_final)).odb
-bank_view_spef = $(if $(filter final,$(BANK_VIEWS)),ABSTRACT_SPEF=$(call results,$(bank))/6_final.spef)
+# Timing views and abstract of the partition, one corner per session. The views are written without the port
+# driver, which the timing model would count into every arc. The top's flow is laid out against the views of the
+# partition's clock tree stage (BANK_VIEWS = cts), so that the two levels are built side by side; its clock tree
+# and later stages are redone when those views change. CI synthesizes the top against views of the placed
+# partition (BANK_VIEWS = place), whose clock tree is not built, so their timing serves synthesis only. Sign-off,
+# flat timing and the top's GDS take the routed partition's views (bank-views, in final/), and that stage fails
+# when the routed partition's abstract differs from the one that the top was laid out against.
+bank_view_odb = $(call results,$(bank))/$(if $(filter place,$(1)),3_6_place_repair_timing,$(if \
+	$(filter cts,$(1)),4_cts,6_final)).odb
+bank_view_spef = $(if $(filter final,$(1)),ABSTRACT_SPEF=$(call results,$(bank))/6_final.spef)
 bank_views = $(foreach corner,slow typical fast,$(call results,$(bank))/$(bank)_$(corner).lib)
 bank_view_sdc = $(BUILD)/$(bank)/views.sdc
-abstract = $(call openroad,$(bank),CORNERS=$(1) ABSTRACT_ODB=$(bank_view_odb) $(bank_view_spef) \
-	FUNCTIONAL_SDC=$(bank_view_sdc) ABSTRACT_DIR=$(call results,$(bank)),$(CURDIR)/flow/common/abstract.tcl) \
-	> $(BUILD)/$(bank)/abstract_$(1).log
+bank_final_views = $(call results,$(bank))/final
+# $(1) corner, $(2) stage, $(3) folder
+abstract = $(call openroad,$(bank),CORNERS=$(1) ABSTRACT_ODB=$(call bank_view_odb,$(2)) $(call bank_view_spef,$(2)) \
+	FUNCTIONAL_SDC=$(bank_view_sdc) ABSTRACT_DIR=$(3),$(CURDIR)/flow/common/abstract.tcl) \
+	> $(BUILD)/$(bank)/abstract_$(2)_$(1).log
+abstracts = sed '/set_driving_cell/d' constraints/$(bank).func.sdc > $(bank_view_sdc) && mkdir -p $(2) && \
+	($(call abstract,slow,$(1),$(2))) && ($(call abstract,typical,$(1),$(2))) && ($(call abstract,fast,$(1),$(2)))
 $(eval $(call stage,bank-abstract,$(bank),abstract,$(BANK_VIEWS),flow/common/abstract.tcl constraints/$(bank).func.sdc,\
-	sed '/set_driving_cell/d' constraints/$(bank).func.sdc > $(bank_view_sdc) && \
-	($(call abstract,slow)) && ($(call abstract,typical)) && ($(call abstract,fast)),$(call results,$(bank))/$(bank).lef))
+	$(call abstracts,$(BANK_VIEWS),$(call results,$(bank))),$(call results,$(bank))/$(bank).lef))
+bank-views: bank-final
+$(eval $(call stage,bank-views,$(bank),views,final,flow/common/abstract.tcl constraints/$(bank).func.sdc,\
+	$(call abstracts,final,$(bank_final_views)),$(bank_final_views)/$(bank).lef))
+
+# the routed partition's abstract against the one that the top's flow read
+.PHONY: bank-views-match
+bank-views-match: bank-views
+	@cmp $(bank_final_views)/$(bank).lef $(call results,$(bank))/$(bank).lef || \
+		{ echo "the routed partition's abstract differs from the one that the top was laid out against"; false; }
+	@echo "partition abstract: the routed one equals the one that the top was laid out against"
 
 top-synth: bank-abstract
 top-floorplan: top-synth
@@ -132,7 +148,8 @@ $(eval $(call stage,top-grt,$(top),grt,cts,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),do-grt),$(call results,$(top))/5_1_grt.odb))
 $(eval $(call stage,top-route,$(top),route,grt,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(top))/5_route.odb))
-$(eval $(call stage,top-final,$(top),final,route,$(call place_inputs,$(top)),\
+top-final: bank-views-match
+$(eval $(call stage,top-final,$(top),final,route,$(call place_inputs,$(top)) $(call results,$(bank))/6_final.gds,\
 	$(call orfs,$(top),do-finish) && $(call orfs,$(top),do-gds),$(call results,$(top))/6_final.gds))
 
 # placed partition against its constraints, macros and supplies

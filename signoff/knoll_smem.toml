@@ -23,12 +23,12 @@ model = ["tb/sram/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/sram/fakeram7_256x32.v"]
 
-# the hardened partition, by the views of its own run, one corner per session
+# the hardened partition, by the routed partition's views, one corner per session
 [[macro]]
 name = "smem_bank"
-lef = "build/flow/smem_bank/results/asap7/smem_bank/base/smem_bank.lef"
+lef = "build/flow/smem_bank/results/asap7/smem_bank/base/final/smem_bank.lef"
 gds = "build/flow/smem_bank/results/asap7/smem_bank/base/6_final.gds"
-lib = { slow = "build/flow/smem_bank/results/asap7/smem_bank/base/smem_bank_slow.lib", typical = "build/flow/smem_bank/results/asap7/smem_bank/base/smem_bank_typical.lib", fast = "build/flow/smem_bank/results/asap7/smem_bank/base/smem_bank_fast.lib" }
+lib = { slow = "build/flow/smem_bank/results/asap7/smem_bank/base/final/smem_bank_slow.lib", typical = "build/flow/smem_bank/results/asap7/smem_bank/base/final/smem_bank_typical.lib", fast = "build/flow/smem_bank/results/asap7/smem_bank/base/final/smem_bank_fast.lib" }
 
 # scan data ports in functional mode, timed like the local ports
 [[timing.port]]
