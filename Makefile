@@ -122,12 +122,25 @@ bank-views: bank-final
 $(eval $(call stage,bank-views,$(bank),views,final,flow/common/abstract.tcl constraints/$(bank).func.sdc,\
 	$(call abstracts,final,$(bank_final_views)),$(bank_final_views)/$(bank).lef))
 
-# the routed partition's abstract against the one that the top's flow read
-.PHONY: bank-views-match
-bank-views-match: bank-views
-	@cmp $(bank_final_views)/$(bank).lef $(call results,$(bank))/$(bank).lef || \
-		{ echo "the routed partition's abstract differs from the one that the top was laid out against"; false; }
-	@echo "partition abstract: the routed one equals the one that the top was laid out against"
+# The routed partition's abstract against the one that the top was laid out against: equal pins and size, and no
+# shape of the top's own where the routed abstract obstructs more (scripts/abstract_match.py).
+abstract_match = python3 scripts/abstract_match.py $(1) $(bank_final_views)/$(bank).lef \
+	$(call results,$(top))/6_final.def $(lefs) $(bank_final_views)/$(bank).lef
+.PHONY: abstract-match abstract-match-bad
+abstract-match: bank-views
+	$(call abstract_match,$(call results,$(bank))/$(bank).lef)
+
+# The same check against a flow abstract spoiled to leave the band of the M3 pins free, which the top's wires to those
+# pins enter: it must be rejected for top shapes on M3.
+abstract-match-bad: bank-views
+	@mkdir -p $(BUILD)/bad
+	sed -f tests/cases/abstract_spoil.sed $(call results,$(bank))/$(bank).lef > $(BUILD)/bad/$(bank).lef
+	@if $(call abstract_match,$(BUILD)/bad/$(bank).lef) > $(BUILD)/bad/abstract_match.log 2>&1; then \
+		cat $(BUILD)/bad/abstract_match.log; echo "the abstract check accepted a spoiled abstract"; false; \
+	fi
+	@grep -q "^FAIL: top shapes in the routed abstract's added obstructions: .*M3" $(BUILD)/bad/abstract_match.log \
+		|| { cat $(BUILD)/bad/abstract_match.log; echo "the spoiled abstract was rejected for another reason"; false; }
+	@grep "^FAIL" $(BUILD)/bad/abstract_match.log
 
 top-synth: bank-abstract
 top-floorplan: top-synth
@@ -148,7 +161,7 @@ $(eval $(call stage,top-grt,$(top),grt,cts,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),do-grt),$(call results,$(top))/5_1_grt.odb))
 $(eval $(call stage,top-route,$(top),route,grt,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(top))/5_route.odb))
-top-final: bank-views-match
+top-final: bank-final
 $(eval $(call stage,top-final,$(top),final,route,$(call place_inputs,$(top)) $(call results,$(bank))/6_final.gds,\
 	$(call orfs,$(top),do-finish) && $(call orfs,$(top),do-gds),$(call results,$(top))/6_final.gds))
 
@@ -224,7 +237,7 @@ include $(wildcard flow/common/*.mk)
 
 # Whole sign-off: both levels to GDS, the command on each level, and the project's own scripts. A failure is
 # reported and the rest still runs.
-own_checks := clocks scan-sim-bank scan-sim-top scan-sim-bad flat-timing flat-timing-bad size-figures
+own_checks := abstract-match abstract-match-bad clocks scan-sim-bank scan-sim-top scan-sim-bad flat-timing flat-timing-bad size-figures
 .PHONY: signoff
 signoff: top-final
 	@status=0; \
