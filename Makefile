@@ -71,6 +71,13 @@ synth_targets = do-yosys-canonicalize do-yosys do-1_synth
 place_targets = do-place do-3_6_place_repair_timing
 route_targets = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed level (flow/eco), from the route stage's result with fill cells (5_3_fillcell.odb) to the
+# 5_route.odb that the final stage reads. Its scripts lie outside the floorplan and placement inputs.
+eco_inputs := $(sort $(wildcard flow/eco/*.tcl))
+eco = $(call openroad,$(1),ECO_IN=$(call results,$(1))/5_3_fillcell.odb ECO_SDC=$(call results,$(1))/5_route.sdc \
+	ECO_SPEF=$(BUILD)/$(1)/eco.spef ECO_OUT=$(call results,$(1))/5_route.odb,$(CURDIR)/flow/eco/slew_vt.tcl) \
+	> $(BUILD)/$(1)/eco.log
+
 # The flow's clock tree starts from 3_place.odb, which it copies from before the timing repair after placement.
 take_repair = cp $(call placed,$(1)) $(call results,$(1))/3_place.odb
 
@@ -80,7 +87,8 @@ bank-place: bank-floorplan
 bank-cts: bank-place
 bank-grt: bank-cts
 bank-route: bank-grt
-bank-final: bank-route
+bank-eco: bank-route
+bank-final: bank-eco
 bank-abstract: bank-$(BANK_VIEWS)
 $(eval $(call stage,bank-synth,$(bank),synth,,$(bank_rtl) $(call synth_inputs,$(bank)),\
 	$(call orfs,$(bank),$(synth_targets)),$(call results,$(bank))/1_synth.odb))
@@ -94,7 +102,8 @@ $(eval $(call stage,bank-grt,$(bank),grt,cts,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-grt),$(call results,$(bank))/5_1_grt.odb))
 $(eval $(call stage,bank-route,$(bank),route,grt,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(bank))/5_route.odb))
-$(eval $(call stage,bank-final,$(bank),final,route,$(call place_inputs,$(bank)),\
+$(eval $(call stage,bank-eco,$(bank),eco,route,$(eco_inputs),$(call eco,$(bank)),$(call results,$(bank))/5_route.odb))
+$(eval $(call stage,bank-final,$(bank),final,eco,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-finish) && $(call orfs,$(bank),do-gds),$(call results,$(bank))/6_final.gds))
 
 # Timing views and abstract of the partition, one corner per session. The views are written without the port
@@ -148,7 +157,8 @@ top-place: top-floorplan
 top-cts: top-place
 top-grt: top-cts
 top-route: top-grt
-top-final: top-route
+top-eco: top-route
+top-final: top-eco
 $(eval $(call stage,top-synth,$(top),synth,,$(top_rtl) $(call synth_inputs,$(top)) $(call results,$(bank))/$(bank).lef,\
 	$(call orfs,$(top),$(synth_targets)),$(call results,$(top))/1_synth.odb))
 $(eval $(call stage,top-floorplan,$(top),floorplan,synth,$(call floorplan_inputs,$(top)),\
@@ -162,7 +172,8 @@ $(eval $(call stage,top-grt,$(top),grt,cts,$(call place_inputs,$(top)),\
 $(eval $(call stage,top-route,$(top),route,grt,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(top))/5_route.odb))
 top-final: bank-final
-$(eval $(call stage,top-final,$(top),final,route,$(call place_inputs,$(top)) $(call results,$(bank))/6_final.gds,\
+$(eval $(call stage,top-eco,$(top),eco,route,$(eco_inputs),$(call eco,$(top)),$(call results,$(top))/5_route.odb))
+$(eval $(call stage,top-final,$(top),final,eco,$(call place_inputs,$(top)) $(call results,$(bank))/6_final.gds,\
 	$(call orfs,$(top),do-finish) && $(call orfs,$(top),do-gds),$(call results,$(top))/6_final.gds))
 
 # placed partition against its constraints, macros and supplies
