@@ -74,9 +74,11 @@ route_targets = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # ECO on the routed level (flow/eco), from the route stage's result with fill cells (5_3_fillcell.odb) to the
 # 5_route.odb that the final stage reads. Its scripts lie outside the floorplan and placement inputs.
 eco_inputs := $(sort $(wildcard flow/eco/*.tcl))
-eco = $(call openroad,$(1),ECO_IN=$(call results,$(1))/5_3_fillcell.odb ECO_SDC=$(call results,$(1))/5_route.sdc \
-	ECO_SPEF=$(BUILD)/$(1)/eco.spef ECO_OUT=$(call results,$(1))/5_route.odb,$(CURDIR)/flow/eco/slew_vt.tcl) \
-	> $(BUILD)/$(1)/eco.log
+eco = ($(call openroad,$(1),ECO_IN=$(call results,$(1))/5_3_fillcell.odb ECO_SDC=$(call results,$(1))/5_route.sdc \
+	ECO_SPEF=$(BUILD)/$(1)/eco.spef ECO_SWAPS=$(BUILD)/$(1)/eco_swaps.tsv,$(CURDIR)/flow/eco/slew_vt.tcl) \
+	> $(BUILD)/$(1)/eco.log) && ($(call openroad,$(1),ECO_IN=$(call results,$(1))/5_3_fillcell.odb \
+	ECO_SWAPS_IN=$(BUILD)/$(1)/eco_swaps.tsv ECO_OUT=$(call results,$(1))/5_route.odb,$(CURDIR)/flow/eco/slew_vt.tcl) \
+	>> $(BUILD)/$(1)/eco.log)
 
 # The flow's clock tree starts from 3_place.odb, which it copies from before the timing repair after placement.
 take_repair = cp $(call placed,$(1)) $(call results,$(1))/3_place.odb
