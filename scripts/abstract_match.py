@@ -117,9 +117,7 @@ def top_shapes_in(def_path, lef_paths, macro, extra):
             for box in extra[name]:
                 zones.insert(db.DBox(*box).transformed(inst.dcplx_trans).to_itype(layout.dbu))
         shapes = db.RecursiveShapeIterator(layout, top, index)
-        for cell in layout.each_cell():
-            if cell.name in library_cells:
-                shapes.unselect_cells(cell.cell_index())
+        shapes.unselect_cells([cell.cell_index() for cell in layout.each_cell() if cell.name in library_cells])
         overlap = db.Region(shapes) & zones
         if not overlap.is_empty():
             found[name] = found.get(name, 0) + overlap.count()

@@ -52,13 +52,17 @@ foreach clock [all_clocks] { lappend clock_ports {*}[get_full_name [get_property
 foreach port [get_ports -filter "direction == input"] {
   if {[get_full_name $port] in $clock_ports} continue
   foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs timing] {
-    set inst [get_full_name [get_cells -of_objects $pin]]
+    # a port on the other end of a feed-through has no cell
+    if {[catch {get_cells -of_objects $pin} cells] || $cells eq ""} continue
+    set inst [get_full_name $cells]
     if {[dict exists $registers $inst]} { dict set port_registers $inst 1 }
   }
 }
 foreach port [get_ports -filter "direction == output"] {
   foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs timing] {
-    set inst [get_full_name [get_cells -of_objects $pin]]
+    # a port on the other end of a feed-through has no cell
+    if {[catch {get_cells -of_objects $pin} cells] || $cells eq ""} continue
+    set inst [get_full_name $cells]
     if {[dict exists $registers $inst]} { dict set port_registers $inst 1 }
   }
 }

@@ -46,8 +46,12 @@ set swaps [open $::env(ECO_SWAPS) w]
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} continue
   set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
-  if {$pin eq ""} { error "slew_vt.tcl: no pin $pin_name" }
+  if {$pin eq ""} {
+    # a port: an input is driven from outside, and an output by its port buffer, whose own pin is listed too
+    if {[get_ports -quiet $pin_name] eq ""} { error "slew_vt.tcl: no pin or port $pin_name" }
+    puts "slew_vt.tcl: port $pin_name at $slew ps, not a cell's pin"
+    continue
+  }
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]

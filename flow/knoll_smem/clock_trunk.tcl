@@ -26,7 +26,8 @@ proc trunk_buffer {name master x y input_net} {
   $inst setLocation [expr {int($x / $::site_width) * $::site_width}] [expr {int($y / $::row_height) * $::row_height}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $::block $name]
+  # Verilog gives instances and nets one name space, so the output net takes a suffix
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net

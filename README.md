@@ -6,35 +6,49 @@ Knoll-SMEM is the shared memory of one GPU cluster: 64 KiB in eight banks behind
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message. The partition `smem_bank` has a routed database, GDS, views and a complete, recorded `signoff run` (SIGNOFF FAIL, 25 checks pass; `signoff/pending` lists each miss with its figure). The top `knoll_smem` is placed with scan, its clock tree is built around a trunk for the partitions (`runs/top_cts_2.rst`), and its global route has no overflow; its detailed route was started and stopped at half of the first pass to land, so the top has no GDS, no sign-off run, no flat timing and no scan simulation yet. The partition's last fixes (the constant net of the execute unit and the `scan_out` port buffers) were tried as an ECO on the routed partition; its router left 407 violations, so the ECO is not part of the flow yet. Partition layout figures come from the build of commit 4c01b6f (RTL of 7fc9aea), its sign-off figures from the run recorded in `runs/signoff.csv`, top layout figures from c8ce7c8, and bench, coverage and mutant figures from the recorded run (RTL and testbench of fc16252); runs/ holds the records.
+Not signed off as a whole. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message.
+
+The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`). The top `knoll_smem` is routed with no violation left by the router and has a final database and GDS (build of commits 3fff689 and 7c25fe9); its sign-off run so far covers the layout and timing groups only (below), and several of its checks could not run on this build's netlist. Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the build of commits 3fff689 (through detailed route) and 7c25fe9 (ECO and final stage); bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports on four banks | 51.2 GB/s | 51.20 GB/s | bench `test=stream` |
-| Setup at SS, partition | 1.25 ns | +26.6 ps (sign-off, routed) | `runs/bank_route_1.rst` |
-| Hold at FF, partition | met | +4.6 ps (sign-off, routed) | `runs/bank_route_1.rst` |
-| Setup at SS, top | 1.25 ns | -79.3 ps at global route (flow, seven clock-gate enables from the remote port), not signed off | `runs/top_cts_2.rst` |
-| Top clock tree (slow, estimated wires) | partitions balanced to the top's registers | partition registers -15.4 to +4.1 ps from the top's mean of 798 ps; top registers 728 to 909 ps; port registers up to 68.4 ps from the mean (limit 62.5 ps) | `runs/top_cts_2.rst` |
-| Partition clock tree (slow, fast) | port registers within 5% | insertion 282 and 171 ps mean; port register skew 19.4 and 14.3 ps | `runs/bank_route_1.rst` |
-| Spine routing with the keep-out | no overflow | 0 overflow at global route (15.7% of tracks) | `runs/top_cts_2.rst` |
-| Partition cells | about 23,000 | 23,512 (synthesis), 25,291 placed | `runs/bank_route_1.rst` |
-| Top cells | about 18,000 | 37,342 (synthesis); planned size corrected | `runs/bank_synthesis_lanes.rst` |
-| SLVT share | at most 32% | 19.6% partition (routed); over all levels not measured | `runs/bank_route_1.rst` |
-| Partition utilization at start | 52% | 52.0% with scan flops (55.4% routed) | `runs/bank_scan_1.rst` |
-| Idle standard-cell power | at most 15% of full load | 2.4% (estimate, placed netlists) | `runs/power_flat_1.rst` |
-| One local port | at most 40% of full load | 29.4% (estimate, placed netlists) | `runs/power_flat_1.rst` |
-| Static IR drop, partition | 0.3% at full load | 0.26% (sign-off, SRAM powers of the specification, estimate) | `runs/bank_route_1.rst` |
-| Static IR drop, top | 2.1% at full load | 1.14% VDD, 1.19% VSS (early run, uniform loads, estimate); 1.43% and 1.49% at 1.25 times | `runs/top_ir_early_1.rst` |
+| Setup at SS, partition | 1.25 ns | +6.9 ps (sign-off, routed) | `runs/signoff.csv` |
+| Hold at FF, partition | met | +4.2 ps (sign-off, routed) | `runs/signoff.csv` |
+| Setup at SS, top | 1.25 ns | flow: -78.8 ps after the final stage (flow constraints, flow extraction), -57.5 ps at global route on the remote port's clock-gate enables; TOP_SIGNOFF_SETUP | `runs/top_route_1.rst` |
+| Hold at FF, top | met | flow: -26.2 ps at global route after hold repair reached its bound; TOP_SIGNOFF_HOLD | `runs/top_route_1.rst` |
+| Top clock tree (slow) | partitions balanced to the top's registers | partition registers -12 to +17 ps from the top's mean of 841 ps (flow, estimated wires); TOP_CLOCKS | `runs/top_route_1.rst` |
+| Partition clock tree | port registers within 5% of the period | port register skew 28.1 ps (SS), 22.3 (TT), 19.0 (FF) | sign-off `clocks` |
+| Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes | `runs/top_route_1.rst` |
+| Partition cells | about 23,000 | 23,512 (synthesis), 25,888 routed | `runs/bank_route_2.rst` |
+| Top cells | about 18,000 | 37,342 (synthesis, earlier build); planned size corrected | `runs/bank_synthesis_lanes.rst` |
+| SLVT share | at most 32% | 19.2% partition (routed); 19.4% over all levels (50,073 of 258,195 cells, routed; `make size-figures`) | `runs/bank_route_2.rst` |
+| Partition utilization at start | 52% | 52% with scan flops (56% routed) | `runs/bank_route_2.rst` |
+| Idle standard-cell power | at most 15% of full load | 2.4% (estimate, placed netlists of an earlier build) | `runs/power_flat_1.rst` |
+| One local port | at most 40% of full load | 29.4% (estimate, placed netlists of an earlier build) | `runs/power_flat_1.rst` |
+| Static IR drop, partition | 0.3% at full load | 0.18% VDD, 0.19% VSS (sign-off, SRAM powers of the specification, estimate) | sign-off `ir` |
+| Static IR drop, top | 2.1% at full load | 1.14% VDD, 1.19% VSS (early run, uniform loads, estimate); 1.43% and 1.49% at 1.25 times; sign-off's drop on the routed top could not run on this build's netlist | `runs/top_ir_early_1.rst` |
 | SRAM enables only on access or scrub cycles | checked in simulation | bench bounds on the models' enable counts | bench `test=workload`, `one_port`, `idle` |
 | Same-word atomic every cycle, response within 6 cycles | 6 cycles in the partition | 6 cycles (11 from port head to response) | bench `test=latency` |
-| Coverage, lines and branches | 90% | 98.8% and 97.5% (partition); 99.3% and 98.1% (top) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 98.8% and 97.5% (partition, recorded run); 98.0% and 96.6% (top, `--only design,bench,coverage,mutants`) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
-| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown; top not run on a final netlist | `runs/bank_route_1.rst` |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL: 25 checks pass, electrical open (constant net, three `scan_out` ports without a buffer); gatesim open in the recorded run and passing 22 of 22 runs with the testbench fix of this landing (gatesim alone); top not run | `runs/signoff.csv`, `signoff/pending` |
+| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top: not run, the routed netlist has nets named as instances, which Verilator refuses | `make scan-sim-bank`, `make scan-sim-top` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (27 checks); TOP_SIGNOFF | `runs/signoff.csv`, `signoff/pending` |
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
-The open items, in order: an ECO of the partition's two electrical misses that routes clean, and its new views taken to the top; the top's detailed route (about two and a half hours at eight threads, most of it in the west half of the spine, where placement packs the top's logic), final stage and whole sign-off; flat timing, the top's scan simulation, the clock report and size figures on the final databases; the clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready` (-79 ps, the gate's clock pin is about 200 ps ahead of its registers); the spread of the stock tree over the top's registers (180 ps) and the port registers' 68 ps from the mean; the top grid's via stacks for M5.W.2 (in the floorplan of this landing, not yet checked by a top DRC run). The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, which is armed by the partition's retimed reset before that reset is asserted; the top's assertions, which had the same fault, now wait for four reset cycles.
+The top is laid out against the partition's clock-tree views and signed off against its routed views (`make bank-views`). The two abstracts have the same size and pins; the routed one also obstructs a strip 1.1 um deep along the partition's outer edge, and `make abstract-match` checks that the top has no shape of its own there. The next build should write the flow's abstract with obstructions over the whole outline, so that the two are equal by construction (that changes the top's inputs, so it waits for a top rebuild).
+
+The open items, in order, all at the top:
+
+1. Slew at the partitions' inputs. Neither the constraints nor the partition's timing view give the partition pins a slew limit, so the top's repair never buffered the spine's long nets: after extraction, the ECO stage swapped the drivers of 805 nets over 95% of the 320 ps limit to SLVT, which cannot bring such nets under it: 701 pins remain over the limit, up to 2 ns on `scan_mode` and on the request buses of the eastern partitions (`u_bank3`, `u_bank7`). The fix is a slew limit in the top's flow constraints, so that repair places repeaters, and a rebuild of the top from its clock tree.
+2. Names: the clock trunk named each buffer's output net after the buffer, which Verilog forbids, so Yosys and Verilator refuse the routed netlist (`clock_column_14` and others). Sign-off's rtl, structure, crossings, equiv, power and ir checks and the top's scan shift simulation could not run on this build. `clock_trunk.tcl` now names the nets `*_net`; the top's floorplan and later stages must be rebuilt for it.
+3. The top's sign-off: DRC and gatesim were left out of the top's run of this landing (its DRC runs window by window, and at thirteen times the partition's area it is expected to take several hours); design, bench, coverage and mutants ran at the top in a run of their own and passed. Flat timing needs the top's sign-off parasitics and was not run.
+4. The clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready` (-57.5 ps at global route): the gate's clock pin leads its registers by about 214 ps.
+5. The flow's abstract for the top should cover the partition's whole outline, so that it equals the routed one by construction.
+6. The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, which is armed by the partition's retimed reset before that reset is asserted.
+
+Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once in this landing's session, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
 ## Tools
 
