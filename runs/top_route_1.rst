@@ -75,8 +75,8 @@ ECO and final stage
 
 The ECO stage (``flow/eco/slew_vt.tcl``, commit 7c25fe9 with ports skipped) extracted the routed top and found
 the spine's long nets far over the slew limit: it swapped the drivers of 805 nets over 95% of 320 ps to SLVT,
-and 701 pins remain over the limit, up to 1,980 ps at ``u_bank3/scan_mode`` and 1,638 ps at
-``u_bank7/req_data[40]``. Neither the top's constraints nor the partition's timing view give the partition pins
+and with that limit on every pin 701 pins remain over it, up to 1,980 ps at ``u_bank3/scan_mode`` and 1,638 ps
+at ``u_bank7/req_data[40]``. Neither the top's constraints nor the partition's timing view give the partition pins
 a slew limit, so the flow's repair never buffered these nets; seven drivers had no faster twin
 (partitions' scan outputs and cells already SLVT), and eleven of the pins are the top's ports. The flow's final report, with its own extraction and
 the flow constraints, gives -78.8 ps (TNS -156.7 ps); its drop analysis (top cells only, partitions as
@@ -93,3 +93,44 @@ The routed netlist has nets named as instances (``clock_column_14`` and the othe
 nets ``clock_trunk.tcl`` named after them). Yosys and Verilator refuse it, so sign-off's rtl, structure,
 crossings, equiv, power and ir checks stopped with an error and ``make scan-sim-top`` could not build.
 ``clock_trunk.tcl`` now names those nets ``*_net``; this build predates that.
+
+Sign-off, partial
+-----------------
+
+``signoff run signoff/knoll_smem.toml -j 12 --record --only`` with every check but drc, gatesim and the
+function checks, on this build with the routed partition's views; results as far as the run had come when this
+record was written::
+
+    PASS  lock, size, placement, grid, corners
+    ERROR rtl, structure, crossings, equiv, power, ir     Yosys refuses the netlist: net and instance clock_column_14
+    FAIL  parasitics   80 of 52,956 loaded nets without parasitics, the trunk's clock_delay_* nets
+    FAIL  electrical   14 pins over 0.32 ns at SS, worst _4505_/A 0.490 ns, scan_mode 0.481 ns
+    FAIL  slack        setup func SS -561 ps (41 endpoints, core clock into the control clock, u_err_collect to
+                       u_csr), TT -23 ps; hold func -85 ps SS to -77 ps FF (u_bank2/evt_err_src into
+                       u_err_collect), shift -115 ps from rst_n into the core reset synchronizer
+    FAIL  macros       lef/smem_bank: the abstract that the layout was made with differs from the routed one on
+                       11 layers (the 1.1 um strip)
+
+The setup miss lies on the path that ``cts_post.tcl`` takes out of the flow's timing (setup from the core clock
+into the control clock, whose two-corner latency the flow reads too pessimistically), so the flow never saw it.
+A separate run of design, bench, coverage and mutants on the top passed (lines 98.0%, branches 96.6%, mutants
+30 of 30 and 20 of 20 in control logic).
+
+Clock report, routed
+--------------------
+
+``make clocks`` (``scripts/clock_report.tcl`` on the final database with the flow's SPEF, slow corner, the
+partition's own mean insertion of 284.5 ps from its routed report added at each partition pin)::
+
+    registers                   10113  min   726.8  mean   788.2  max   855.3 ps
+    registers on port paths      2417  min   730.3  mean   784.6  max   815.6 ps
+    port register skew            57.9 ps from the mean
+    u_bank0                      552.3 ps at the pin,   836.8 ps at its registers
+    u_bank1                      473.4 ps at the pin,   757.9 ps at its registers
+    u_bank2                      397.2 ps at the pin,   681.7 ps at its registers
+    u_bank3                      318.5 ps at the pin,   603.0 ps at its registers
+    (u_bank4 to u_bank7 within 2 ps of u_bank0 to u_bank3)
+
+At the clock tree stage the trunk had the partitions' registers within -12 to +17 ps of the top's mean; routed,
+the columns step by about 78 ps from west to east, the east column 234 ps ahead of the west. The trunk's delay
+chains were sized on estimated wires; the routed trunk to the east is much faster than that estimate.

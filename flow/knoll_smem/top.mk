@@ -22,7 +22,7 @@ top-timing: top-place
 clock_report = $(call openroad,$(1),CORNERS=$(2) CLOCK_ODB=$(call results,$(1))/6_final.odb \
 	CLOCK_SPEF=$(call results,$(1))/6_final.spef CLOCK_SDC=$(CURDIR)/constraints/$(1).func.sdc $(3),\
 	$(CURDIR)/scripts/clock_report.tcl) > $(BUILD)/$(1)/clocks_$(2).rpt 2>&1 || { tail -3 $(BUILD)/$(1)/clocks_$(2).rpt; false; }
-bank_latency = PARTITION_LATENCY=$$(awk '$$1 == "registers" {print $$7}' $(BUILD)/$(bank)/clocks_$(1).rpt)
+bank_latency = PARTITION_LATENCY=$$(awk '$$1 == "registers" && $$3 == "min" {print $$6}' $(BUILD)/$(bank)/clocks_$(1).rpt)
 
 .PHONY: clocks
 clocks:
