@@ -131,6 +131,9 @@ partition's own mean insertion of 284.5 ps from its routed report added at each 
     u_bank3                      318.5 ps at the pin,   603.0 ps at its registers
     (u_bank4 to u_bank7 within 2 ps of u_bank0 to u_bank3)
 
+At the fast corner (partition mean 173.2 ps): top registers 441.5 to 554.4 ps (mean 479.3), port registers up to
+46.0 ps from the mean, partition registers 369.0 ps (east) to 479.4 ps (west).
+
 At the clock tree stage the trunk had the partitions' registers within -12 to +17 ps of the top's mean; routed,
 the columns step by about 78 ps from west to east, the east column 234 ps ahead of the west. The trunk's delay
 chains were sized on estimated wires; the routed trunk to the east is much faster than that estimate.
