@@ -1,4 +1,16 @@
 name,figure,value
+knoll_smem,cell_area_um2,8024.38
+knoll_smem,core_area_um2,200153
+knoll_smem,die_area_um2,204486
+knoll_smem,excepted_endpoints,8
+knoll_smem,exceptions,6
+knoll_smem,hold_slack_ns,-0.115363
+knoll_smem,max_delays_ns,1.25
+knoll_smem,period_ns,1.25
+knoll_smem,setup_slack_ns,-0.561361
+knoll_smem,synth_cells,36931
+knoll_smem,timed_endpoints,46046
+knoll_smem,wire_length_um,1.45459e+06
 smem_bank,bench_cycles,3093
 smem_bank,bench_held_rmt_local_gbps,38.4
 smem_bank,bench_idle_end_ns,20496.2

@@ -98,10 +98,10 @@ Sign-off, partial
 -----------------
 
 ``signoff run signoff/knoll_smem.toml -j 12 --record --only`` with every check but drc, gatesim and the
-function checks, on this build with the routed partition's views; results as far as the run had come when this
-record was written::
+function checks, on this build with the routed partition's views; verdict SIGNOFF FAIL, 11 checks pass, 12 figures
+recorded in ``runs/signoff.csv``::
 
-    PASS  lock, size, placement, grid, corners
+    PASS  lock, size, placement, grid, corners, lvs, exceptions, constrained, sdc, routing, levels
     ERROR rtl, structure, crossings, equiv, power, ir     Yosys refuses the netlist: net and instance clock_column_14
     FAIL  parasitics   80 of 52,956 loaded nets without parasitics, the trunk's clock_delay_* nets
     FAIL  electrical   14 pins over 0.32 ns at SS, worst _4505_/A 0.490 ns, scan_mode 0.481 ns
@@ -110,6 +110,7 @@ record was written::
                        u_err_collect), shift -115 ps from rst_n into the core reset synchronizer
     FAIL  macros       lef/smem_bank: the abstract that the layout was made with differs from the routed one on
                        11 layers (the 1.1 um strip)
+    FAIL  clocks       clock slew at TT 249 ps (limit 60) at u_req_xbar/g_bus[3].bank_q[2]/CLK, 32 pins over
 
 The setup miss lies on the path that ``cts_post.tcl`` takes out of the flow's timing (setup from the core clock
 into the control clock, whose two-corner latency the flow reads too pessimistically), so the flow never saw it.

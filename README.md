@@ -8,7 +8,7 @@ Knoll-SMEM is the shared memory of one GPU cluster: 64 KiB in eight banks behind
 
 Not signed off as a whole. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message.
 
-The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`). The top `knoll_smem` is routed with no violation left by the router and has a final database and GDS (build of commits 3fff689 and 7c25fe9); its sign-off run so far covers the layout and timing groups only (below), and several of its checks could not run on this build's netlist. Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the build of commits 3fff689 (through detailed route) and 7c25fe9 (ECO and final stage); bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze.
+The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`). The top `knoll_smem` is routed with no violation left by the router and has a final database and GDS (build of commits 3fff689 and 7c25fe9); its sign-off run of this landing left out drc and gatesim, passed 11 checks and failed 11 (below and in `signoff/pending`), six of them because Yosys refuses this build's netlist. Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the build of commits 3fff689 (through detailed route) and 7c25fe9 (ECO and final stage); bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The partition `smem_bank` is signed off: its whole `signoff run` on the build of
 | Partition clock tree | port registers within 5% of the period | port register skew 28.1 ps (SS), 22.3 (TT), 19.0 (FF) | sign-off `clocks` |
 | Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes | `runs/top_route_1.rst` |
 | Partition cells | about 23,000 | 23,512 (synthesis), 25,888 routed | `runs/bank_route_2.rst` |
-| Top cells | about 18,000 | 37,342 (synthesis, earlier build); 51,091 routed with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `runs/top_route_1.rst` |
+| Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 51,091 routed with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `runs/top_route_1.rst` |
 | SLVT share | at most 32% | 19.2% partition (routed); 19.4% over all levels (50,073 of 258,195 cells, routed; `make size-figures`) | `runs/bank_route_2.rst` |
 | Partition utilization at start | 52% | 52% with scan flops (56% routed) | `runs/bank_route_2.rst` |
 | Idle standard-cell power | at most 15% of full load | 2.4% (estimate, placed netlists of an earlier build) | `runs/power_flat_1.rst` |
@@ -33,7 +33,7 @@ The partition `smem_bank` is signed off: its whole `signoff run` on the build of
 | Coverage, lines and branches | 90% | 98.8% and 97.5% (partition, recorded run); 98.0% and 96.6% (top, `--only design,bench,coverage,mutants`) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
 | Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top: not run, the routed netlist has nets named as instances, which Verilator refuses | `make scan-sim-bank`, `make scan-sim-top` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (27 checks); top: partial run (`--only` without drc and gatesim), misses listed in `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (27 checks); top: partial run (`--only`, without drc and gatesim): SIGNOFF FAIL, 11 checks pass (lvs, routing, grid, placement, sdc, constrained, exceptions, levels among them), misses listed in `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
