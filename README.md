@@ -60,9 +60,10 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | Command | What it does |
 |---|---|
 | `make check` | The test command of CI (`.ci/run` calls it): reference-model self-test, four-state power-on check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff run --early` on the placed partition and the synthesized top |
-| `make bank-final`, `make top-final` | A level from synthesis to GDS (stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`); a stage is redone only when the content of its inputs changes |
+| `make bank-final`, `make top-final` | A level from synthesis to GDS (stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`); a stage is redone only when the content of its inputs changes. Run one `make` at a time on a level's stages |
 | `make bank-abstract`, `make bank-views` | The partition's LEF and Liberty views, one corner per session: from its clock-tree stage for the top's flow, and from the routed partition (in `final/`) for sign-off, flat timing and the top's GDS; `make bank-views-match` fails when the two abstracts differ |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (clock report, scan shift simulation, flat timing, size figures) |
+| `make abstract-match`, `make abstract-match-bad` | The top's layout against the routed partition's abstract, and the same check on a spoiled abstract, which it must reject |
 | `make clocks`, `make scan-sim-bank`, `make scan-sim-top`, `make flat-timing`, `make size-figures` | The project's own checks on the final databases, each also run by `make signoff` |
 | `make top-ir-early` | Static drop of the top grid on its floorplan with uniform loads (estimate) |
 | `make top-congestion` | Global route of the placed top, its congestion map and pictures |
