@@ -1,9 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
 ATOMIC_LANES ?= 4
-# stage of the partition that the top's flow views come from: cts, or place for synthesis alone (sign-off and the
-# top's GDS take the routed partition's)
-BANK_VIEWS ?= cts
+# stage of the partition that the top's flow views come from: final (the routed partition, as for sign-off and the
+# top's GDS), cts to start the top before the partition is routed, or place for synthesis alone
+BANK_VIEWS ?= final
 
 # eight threads for one run, four each when make runs two side by side
 jobs := $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS)))
@@ -109,12 +109,13 @@ $(eval $(call stage,bank-final,$(bank),final,eco,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-finish) && $(call orfs,$(bank),do-gds),$(call results,$(bank))/6_final.gds))
 
 # Timing views and abstract of the partition, one corner per session. The views are written without the port
-# driver, which the timing model would count into every arc. The top's flow is laid out against the views of the
-# partition's clock tree stage (BANK_VIEWS = cts), so that the two levels are built side by side; its clock tree
-# and later stages are redone when those views change. CI synthesizes the top against views of the placed
-# partition (BANK_VIEWS = place), whose clock tree is not built, so their timing serves synthesis only. Sign-off,
-# flat timing and the top's GDS take the routed partition's views (bank-views, in final/), and that stage fails
-# when the routed partition's abstract differs from the one that the top was laid out against.
+# driver, which the timing model would count into every arc. The top's flow is laid out against the routed
+# partition's views (BANK_VIEWS = final): the top's clock trunk balanced against the clock-tree stage's views put
+# the partitions 17 ps early at the slow corner against the routed ones, and their abstract left free a strip that
+# the routed one obstructs. BANK_VIEWS = cts starts the top before the partition is routed; CI synthesizes the top
+# against views of the placed partition (BANK_VIEWS = place), whose clock tree is not built, so their timing
+# serves synthesis only. Sign-off, flat timing and the top's GDS take the routed partition's views (bank-views, in
+# final/).
 bank_view_odb = $(call results,$(bank))/$(if $(filter place,$(1)),3_6_place_repair_timing,$(if \
 	$(filter cts,$(1)),4_cts,6_final)).odb
 bank_view_spef = $(if $(filter final,$(1)),ABSTRACT_SPEF=$(call results,$(bank))/6_final.spef)

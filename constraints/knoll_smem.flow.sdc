@@ -5,3 +5,10 @@
 source $::env(FUNCTIONAL_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# Neither the partition's timing view nor the functional constraints give the partition pins a slew limit, so the
+# flow left the spine's long nets into the far partitions without repeaters (up to 2 ns at the partition pins of the
+# routed top of run top_route_1). The cells' own limit of 320 ps is set on every pin, the partitions' included.
+set_max_transition 320 [current_design]
+# The shift mode times both resets into their synchronizers' first stages for hold, from a zero input delay at the
+# mean clock arrival, where the functional mode waives it. The flow repairs that hold too.
+unset_path_exceptions -hold -from [get_ports {rst_n ctrl_rst_n}]

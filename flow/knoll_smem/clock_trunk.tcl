@@ -1,10 +1,10 @@
 # Clock trunk of the partitions and the control-clock gate. The tree builder has clocked the top's registers; the
 # gates that cts_pre.tcl took off the clock net are now fed from a buffer at the clock port, the root gates by a
-# chain of repeaters along the spine with a tap buffer next to each gate. Each gate must lead the top's registers
+# balanced trunk of repeaters along the spine with a tap buffer next to each gate. Each gate must lead the top's registers
 # by the insertion delay behind it (the partition's, from its timing view, or that of the control-clock tree), so
 # delay buffers go ahead of the taps of the early gates, and ahead of the top's tree where even the latest gate is
 # late.
-global block db site_width row_height delay_cell partition_latency taps
+global block db site_width row_height delay_cell partition_latency taps trunk_step spine_y drive_cell tap_cell
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -111,24 +111,73 @@ foreach name $::root_gates {
 }
 set spine_y [expr {([tcl::mathfunc::min {*}$gate_y] + [tcl::mathfunc::max {*}$gate_y]) / 2}]
 
-# repeaters along the spine, one at each column, and a column buffer there for the column's two taps
-set net $root_net
-set taps {}
+# The trunk is a balanced tree along the spine: a run of repeaters from the port to the centre of the columns,
+# then at each branch point two runs of equal length to the centres of the two halves, down to a column buffer at
+# each column that feeds its two taps. Every partition pin then lies behind the same length of wire and the same
+# number of repeaters, so that an error of the wire estimate is the same for every partition. The repeaters stand
+# at most trunk_step apart (91 um on this floorplan), where a chain with one repeater a column (182 um) had an
+# estimated slew of 150 ps at each repeater's input.
+set trunk_step [expr {100 * $dbu}]
+
+# repeaters from x0 to x1 on the spine, the last at x1; the net behind the last one
+proc trunk_run {prefix x0 x1 net} {
+  set count [expr {max(1, int(ceil(abs($x1 - $x0) / double($::trunk_step))))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
+    set net [trunk_buffer ${prefix}_$index $::drive_cell $x $::spine_y $net]
+  }
+  return $net
+}
+
+proc column_centre {columns} {
+  return [expr {([lindex $columns 0 1] + [lindex $columns end 1]) / 2.0}]
+}
+
+# columns as {key x gates}, sorted west to east, fed from net at x_from
+proc trunk_branch {prefix columns x_from net} {
+  if {[llength $columns] == 1} {
+    lassign [lindex $columns 0] key x gates
+    set net [trunk_run $prefix $x_from $x $net]
+    set column_net [trunk_buffer clock_column_$key $::tap_cell [expr {$x + 8 * $::site_width}] $::spine_y $net]
+    foreach gate $gates {
+      lassign [$gate getLocation] gx gy
+      set step [expr {$gy > $::spine_y ? -$::row_height : $::row_height}]
+      set tap_net [trunk_buffer clock_tap_[$gate getName] $::tap_cell \
+        [expr {$gx + [[$gate getMaster] getWidth] + 2 * $::site_width}] [expr {$gy + $step}] $column_net]
+      [$gate findITerm CLK] connect $tap_net
+      lappend ::taps [list $gate $gx [expr {$gy + 2 * $step}]]
+    }
+    return
+  }
+  set centre [column_centre $columns]
+  set net [trunk_run $prefix $x_from $centre $net]
+  set half [expr {[llength $columns] / 2}]
+  trunk_branch ${prefix}0 [lrange $columns 0 [expr {$half - 1}]] $centre $net
+  trunk_branch ${prefix}1 [lrange $columns $half end] $centre $net
+}
+
+set column_list {}
 foreach key [lsort -integer [dict keys $columns]] {
   set gates [dict get $columns $key]
   set column_x 0
   foreach gate $gates { set column_x [expr {$column_x + [lindex [$gate getLocation] 0] / [llength $gates]}] }
-  set net [trunk_buffer clock_trunk_$key $drive_cell $column_x $spine_y $net]
-  set column_net [trunk_buffer clock_column_$key $tap_cell [expr {$column_x + 8 * $site_width}] $spine_y $net]
-  foreach gate $gates {
-    lassign [$gate getLocation] x y
-    set step [expr {$y > $spine_y ? -$row_height : $row_height}]
-    set tap_net [trunk_buffer clock_tap_[$gate getName] $tap_cell \
-      [expr {$x + [[$gate getMaster] getWidth] + 2 * $site_width}] [expr {$y + $step}] $column_net]
-    [$gate findITerm CLK] connect $tap_net
-    lappend taps [list $gate $x [expr {$y + 2 * $step}]]
-  }
+  lappend column_list [list $key $column_x $gates]
 }
+if {[llength $column_list] & ([llength $column_list] - 1)} {
+  error "clock_trunk.tcl: [llength $column_list] partition columns, a balanced trunk needs a power of two"
+}
+set taps {}
+set spacing [lsort -unique [lmap a [lrange $column_list 0 end-1] b [lrange $column_list 1 end] {
+  expr {int(round(([lindex $b 1] - [lindex $a 1]) / double($dbu)))}
+}]]
+if {[llength $spacing] > 1 && [tcl::mathfunc::max {*}$spacing] - [tcl::mathfunc::min {*}$spacing] > 2} {
+  error "clock_trunk.tcl: partition columns unevenly spaced ($spacing um), the trunk's branches would differ"
+}
+set root_x [column_centre $column_list]
+set net [trunk_run clock_trunk_r [lindex [$port_buffer getLocation] 0] $root_x $root_net]
+set half [expr {[llength $column_list] / 2}]
+trunk_branch clock_trunk_0 [lrange $column_list 0 [expr {$half - 1}]] $root_x $net
+trunk_branch clock_trunk_1 [lrange $column_list $half end] $root_x $net
 
 # control-clock gate beside the port
 set control_inst [$block findInst $::control_gate]
