@@ -10,8 +10,10 @@ jobs := $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS)))
 NUM_CORES ?= $(if $(filter -j%,$(MAKEFLAGS)),$(if $(filter 1,$(jobs)),8,4),8)
 
 # Detailed routing is most of a level's run and runs alone beside small jobs, so it takes twelve threads, pinned,
-# since its result can depend on the thread count.
+# since its result can depend on the thread count. The top's, three hours at twelve, runs with nothing beside it
+# at fourteen.
 ROUTE_CORES := 12
+TOP_ROUTE_CORES := 14
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can add to it. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -173,7 +175,7 @@ $(eval $(call stage,top-cts,$(top),cts,place,$(call place_inputs,$(top)) $(bank_
 $(eval $(call stage,top-grt,$(top),grt,cts,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),do-grt),$(call results,$(top))/5_1_grt.odb))
 $(eval $(call stage,top-route,$(top),route,grt,$(call place_inputs,$(top)),\
-	$(call orfs,$(top),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(top))/5_route.odb))
+	$(call orfs,$(top),$(route_targets) NUM_CORES=$(TOP_ROUTE_CORES)),$(call results,$(top))/5_route.odb))
 top-final: bank-final
 $(eval $(call stage,top-eco,$(top),eco,route,$(eco_inputs),$(call eco,$(top)),$(call results,$(top))/5_route.odb))
 $(eval $(call stage,top-final,$(top),final,eco,$(call place_inputs,$(top)) $(call results,$(bank))/6_final.gds,\

@@ -1,0 +1,106 @@
+Top rebuilt with a balanced clock trunk
+=======================================
+
+``make top-final`` took ``knoll_smem`` from the RTL of the freeze (commit 5eac391) with the flow of commit c8d4a66
+from synthesis on, against the routed partition's views (``BANK_VIEWS = final``, the build of
+``runs/bank_route_2.rst``). Synthesis, floorplan and placement ran at 8 threads. Figures are the flow's own
+(slow corner for setup, fast for hold) unless marked otherwise.
+
+Why the flow changed
+--------------------
+
+The routed top of ``top_route_1`` was read again in OpenROAD with the flow's own extraction (``6_final.spef``):
+the clock trunk's nets carried no wire at all (``report_net clock_trunk_14``: wire capacitance 0). The trunk had
+named each buffer's output net after the buffer, so the SPEF's names for those nets were also instance names, and
+the timer annotated nothing on them (sign-off's ``parasitics`` check had failed on 80 such nets). With the 88
+such nets renamed ``*_net`` in both the database and the SPEF, the same session annotated them (wire capacitance
+of ``clock_trunk_14_net`` 21.6 fF) and read at the slow corner::
+
+                          estimated wires   extracted, names fixed   extracted, names as built
+    u_bank0/clk               572.2 ps            556.6 ps                 533.9 ps
+    u_bank1/clk               565.0 ps            584.0 ps                     -
+    u_bank2/clk               559.0 ps            558.8 ps                     -
+    u_bank3/clk               543.9 ps            511.0 ps                 300.2 ps
+    top registers (mean)      841.4 ps            826.7 ps                     -
+
+So the routed trunk of ``top_route_1`` held its balance within -33 to +19 ps of the estimate; the "east column
+234 ps early" of its clock report and sign-off's hold misses into the error collector (-85 ps) came from the
+unannotated wires. ``clock_trunk.tcl`` names the nets ``*_net`` since commit f24cf44.
+
+The other changes of commit c8d4a66, each against a miss of ``top_route_1``:
+
+- Balanced trunk: a run of BUFx24 repeaters from the clock port to the centre of the four partition columns, then
+  two equal runs to the centres of the column pairs and on to each column, repeaters at most 100 um apart (91 um
+  here). Every partition pin lies behind the same wire and the same seven repeaters, so any error of the wire
+  estimate is common to all eight; the chain of ``top_route_1`` had one repeater a column (182 um) and an
+  estimated slew of 150 ps at each repeater's input.
+- Leaf repeaters (``clock_leaves.tcl``): leaf nets of the tree builder that reach a register more than 50 um from
+  the driver give the registers beyond 30 um a buffer at their centre. Sign-off had read a clock slew of 249 ps at
+  TT (limit 60) on 32 pins of such nets.
+- ``set_max_transition 320`` on every pin in the flow constraints, so that repair also limits slew at the
+  partition pins (up to 2 ns on the spine's nets before).
+- The resets' hold into their synchronizers, waived in the functional constraints and timed by the shift mode
+  (-115 ps at sign-off), is repaired by the flow (``unset_path_exceptions -hold``).
+- Hold from the core clock into the control clock is left to sign-off: with both corners loaded the flow reads the
+  control clock's latency up to its gate at the slow corner's value at the fast one, and had put 30 hold buffers
+  into paths from ``u_err_collect`` to ``u_csr`` that sign-off then read 561 ps short of setup.
+- The partition's views for the top's flow are the routed ones (``BANK_VIEWS = final``), so that the abstract and
+  clock latency are those of sign-off (the clock-tree stage's abstract left a 1.1 um strip free).
+
+Clock tree
+----------
+
+``clock_leaves.tcl`` split 19 leaf nets and put 50 registers behind new buffers. ``clock_trunk.tcl`` (slow corner,
+estimated wires, the routed view's insertion delay of 267.3 ps)::
+
+    before the delay buffers: top registers at 523.4 ps, partition registers 262.8 to 267.8 ps early
+    9 delay buffers ahead of the top's tree (33.6 ps each), then
+    partition registers at 821.7 (u_bank3, u_bank7) to 826.5 ps (u_bank0), top registers at 837.1 ps,
+    control-clock registers at 827.7 ps
+
+The eight partitions lie within 5 ps of each other (the old chain: within 29 ps, by delay chains of 1 to 10
+buffers). The tree's repair placed 5,861 hold buffers and left setup at -30.1 ps on the clock-gate enable of
+``u_port_out_rmt/u_head_gate`` (as in ``top_route_1``).
+
+Global route
+------------
+
+No overflow (16.11% of the tracks), wire length 1,558,255 um. Repair left setup at -47.7 ps on seven endpoints,
+the clock-gate enables of ``u_port_out_rmt`` from ``rmt_rsp_ready`` again. Hold repair on global-route
+parasitics found 2,800 endpoints short (worst -66.4 ps, total -26.3 ns) and stopped at its bound of 1% of the
+cells (578 buffers) at -20.9 ps, total -19.5 ns. A separate session on the same database read hold at the fast
+corner with placement estimates at +9.5 ps (no endpoint short) and with global-route parasitics at -30.1 ps
+(total -10.6 ns); under global-route parasitics the top's registers move later (mean 877.8 against 837.1 ps, both
+corners' maximum) and the partition pins later and less even (592.6 to 633.5 ps against 554.3 to 559.2 ps). The
+worst path there runs into a register behind the new leaf buffer ``clock_leaf_1``, which that estimate gives 88 ps
+of delay and 38 ps of wire at the fast corner: the leaf split places one buffer for all far registers of a net,
+also when they lie on both sides of the driver. Which estimate is nearer the routed wires is for sign-off's
+extraction to tell.
+
+Detailed route
+--------------
+
+The first detailed route (12 threads) ended its first pass with 28,607 violations (``top_route_1``: 27,722) and
+was killed by the kernel's out-of-memory handler 70 minutes in (25.8 GB), when a test of a hold ECO ran beside it
+(below). It was restarted from the global-route database at 14 threads, with nothing else running.
+
+Hold ECO tried on the routed top of ``top_route_1``
+----------------------------------------------------
+
+A script (kept outside the repository) repaired hold on the extracted wires of the old routed top: 388 buffers
+took the fast-corner hold from -84.7 ps (520 endpoints, most of them the missing trunk wires above) to +5.0 ps,
+with the other cells locked during legalization and only the 851 changed nets unrouted. The detailed router then
+started from every net's guide: its first pass had not reached 10% after 19 minutes at 3 threads, and its memory
+grew to 23 GB. An incremental route of that cost does not fit the top's ECO stage, so the stage still swaps Vt
+only.
+
+DRC of the old top's GDS, partial
+---------------------------------
+
+Sign-off's drc check ran on the GDS of ``top_route_1`` with ``--only drc -j 4`` and was stopped after 151 of its
+424 windows (about two minutes a window and job). Its raw markers outside the rules that stock blocks break
+(M4.W.5, V1.M2.EN.2, M2.A.1, M3.A.1, M3.W.1, GCUT.AUX.1, M2.S.2, M2.S.6) were read in the first 88 windows: all
+269 lie on the edge of a window's 0.6 um context, where the window's cut leaves slivers of wires and via pads;
+none touches its window, which sign-off's count requires, and re-running the deck on clips with 1.2 um of context
+around each of 224 places found none of them. The partition's raw markers show the same. This run gives no
+verdict; the top's DRC is for its whole sign-off run.
