@@ -3,8 +3,9 @@ Top rebuilt with a balanced clock trunk
 
 ``make top-final`` took ``knoll_smem`` from the RTL of the freeze (commit 5eac391) with the flow of commit c8d4a66
 from synthesis on, against the routed partition's views (``BANK_VIEWS = final``, the build of
-``runs/bank_route_2.rst``). Synthesis, floorplan and placement ran at 8 threads. Figures are the flow's own
-(slow corner for setup, fast for hold) unless marked otherwise.
+``runs/bank_route_2.rst``). Synthesis, floorplan and placement ran at 8 threads, detailed routing at 14. Figures
+are the flow's own (slow corner for setup, fast for hold) unless marked otherwise. The picture
+``knoll_smem_routed.png`` is the flow's final routing image, reduced by ``make top-picture``.
 
 Why the flow changed
 --------------------
@@ -82,8 +83,44 @@ Detailed route
 
 The first detailed route (12 threads) ended its first pass with 28,607 violations (``top_route_1``: 27,722) and
 was killed by the kernel's out-of-memory handler 70 minutes in (25.8 GB), when a test of a hold ECO ran beside it
-(below). It was restarted from the global-route database at 14 threads, with nothing else running.
+(below). It was restarted from the global-route database at 14 threads with nothing beside it (commit 6f1a7fb):
+the same 28,607 after the first pass, then 6,119; 5,417; 386; 46; 19; 19; 5; 3; 3; 3; 1; 1; 1; 1; 0, in 2 h 32 min
+and 43.1 GB at its peak (41 GB in the stubborn-tile passes). Wire length 1,468,121 um, 681,586 vias.
 
+ECO and final stage
+-------------------
+
+``slew_vt.tcl`` extracted the routed top and swapped 33 drivers to SLVT (``top_route_1``: 805), so the slew limit
+at every pin did its work in the flow's repair. Still over 95% of 320 ps after the swaps (``eco.log``): the
+partition pins ``scan_mode`` (558 to 1,312 ps) and the port ``scan_mode`` (458 ps), with ``_4505_/A`` on the same
+net, 24 pins in ``u_rsp_xbar`` (352 to 439 ps) and some of the ``lcl0_rsp`` output ports (up to 376 ps).
+``scan_mode`` is held at 0 by case analysis in the functional constraints that the flow works from, and the flow's
+repair leaves such nets alone, as it does the port buffers of inputs under case analysis; the flow constraints
+should free it as they free ``scan_en``.
+
+The flow's final report (its own extraction, both corners in one session, flow constraints): setup -4.23 ps at
+the slow corner on 2 endpoints (total -8.3 ps); hold -56.9 ps at the fast corner on 1,865 endpoints, the worst from
+``u_rsp_xbar/bank_grant_valid[1]`` into the partition pin of ``u_bank1`` (the partition's hold requirement there
+99.6 ps). Its drop analysis (top cells only, its default source) 4.21%, not sign-off's.
+
+Clock report, routed
+--------------------
+
+``make clocks`` (``scripts/clock_report.tcl`` on the final database with the flow's SPEF, now annotated on every
+trunk net; slow corner, the partition's mean register insertion from its own routed report added at each pin)::
+
+    registers                   10113  min   729.8  mean   837.1  max   935.2 ps
+    registers on port paths      2418  min   781.0  mean   844.2  max   875.5 ps
+    port register skew            56.1 ps from the mean (limit 62.5)
+    u_bank0, u_bank1, u_bank4, u_bank5   618.2 to 620.9 ps at the pin, 902.7 to 905.4 ps at the registers
+    u_bank2, u_bank3, u_bank6, u_bank7   536.7 to 538.6 ps at the pin, 821.2 to 823.1 ps at the registers
+
+The columns of each half agree within 3 ps, but the west half's branch of the trunk came out 82 ps slower than
+the east half's, where the clock tree stage had them within 5 ps and global-route parasitics 41 ps apart. The two
+branches have the same length and repeaters in the same places (as placed: ``clock_trunk_0_*`` westward over the
+root run's x positions, ``clock_trunk_1_*`` eastward); the west branch runs through the top's dense logic, and
+its wires' layers are not fixed. The west partitions' registers are then 66 ps after the top's mean, which is the
+side that the flow's hold misses into the partition pins point to.
 Hold ECO tried on the routed top of ``top_route_1``
 ----------------------------------------------------
 

@@ -51,6 +51,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; scan_en and scan_mode are test inputs, low in functional mode"
 
+# AXI4-Lite control port (interface specification, control register port): the slave decodes word offsets and
+# ignores bits 1:0 of the byte address, and answers only OKAY (0) or SLVERR (2), so bit 0 of each response is 0
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the control port decodes word offsets and ignores bits 1:0 of the byte address"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the control port answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

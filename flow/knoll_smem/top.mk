@@ -31,3 +31,10 @@ clocks:
 	$(call clock_report,$(top),slow,$(call bank_latency,slow))
 	$(call clock_report,$(top),fast,$(call bank_latency,fast))
 	@grep -h -A20 "^clock report" $(foreach level,$(bank) $(top),$(foreach corner,slow fast,$(BUILD)/$(level)/clocks_$(corner).rpt))
+
+# picture of the routed top for runs/: the flow's final routing image (written by its final report), reduced with
+# ImageMagick
+.PHONY: top-picture
+top-picture:
+	convert $(BUILD)/$(top)/reports/asap7/$(top)/base/final_routing.webp.png -resize 1600x -colors 64 \
+		runs/knoll_smem_routed.png

@@ -4,22 +4,24 @@ Knoll-SMEM is the shared memory of one GPU cluster: 64 KiB in eight banks behind
 
 ![smem_bank routed: data SRAMs at the west and east edges, check SRAMs below the logic, M5 supply straps](runs/smem_bank_routed.png)
 
+![knoll_smem routed: eight partitions along the spine, the top's logic in its west part (build of runs/top_route_2.rst)](runs/knoll_smem_routed.png)
+
 ## Status
 
 Not signed off as a whole. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message.
 
-The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`). The top `knoll_smem` is routed with no violation left by the router and has a final database and GDS (build of commits 3fff689 and 7c25fe9); its sign-off run left out drc and gatesim, passed 11 checks and failed 11 (below and in `signoff/pending`), six of them because Yosys refuses this build's netlist. The top's flow was revised at commit c8d4a66 against those misses (balanced clock trunk, leaf repeaters, slew limit at every pin, reset hold, the routed partition's views; `runs/top_route_2.rst`), and the top is being rebuilt with it: its clock tree and global route are done, its detailed route is not, so no figure of the table below comes from that build yet unless it names `runs/top_route_2.rst`. Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the build of commits 3fff689 (through detailed route) and 7c25fe9 (ECO and final stage); bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze.
+The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`). The top `knoll_smem` is routed with no violation left by the router and has a final database and GDS (build of commits 3fff689 and 7c25fe9); its sign-off run left out drc and gatesim, passed 11 checks and failed 11 (below and in `signoff/pending`), six of them because Yosys refuses this build's netlist. The top's flow was revised at commit c8d4a66 against those misses (balanced clock trunk, leaf repeaters, slew limit at every pin, reset hold, the routed partition's views; `runs/top_route_2.rst`), and the top was rebuilt with it from synthesis to GDS (detailed route clean in 16 passes, 2 h 32 min at 14 threads). Its whole sign-off run (DRC and gatesim included) was started on that build and had not finished when this landed; until it is recorded, the top's sign-off figures in the table and in `signoff/pending` are those of `top_route_1`, and figures of the rebuild name `runs/top_route_2.rst`. Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the build of commits 3fff689 (through detailed route) and 7c25fe9 (ECO and final stage); bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports on four banks | 51.2 GB/s | 51.20 GB/s | bench `test=stream` |
 | Setup at SS, partition | 1.25 ns | +6.9 ps (sign-off, routed) | `runs/signoff.csv` |
 | Hold at FF, partition | met | +4.2 ps (sign-off, routed) | `runs/signoff.csv` |
-| Setup at SS, top | 1.25 ns | flow: -78.8 ps after the final stage (flow constraints, flow extraction), -57.5 ps at global route on the remote port's clock-gate enables; sign-off: -561 ps at SS on 41 endpoints from the core clock into the control clock (`u_err_collect` to `u_csr`), which the flow leaves to sign-off; -23 ps at TT | `runs/top_route_1.rst` |
-| Hold at FF, top | met | build of `top_route_1`: flow -26.2 ps at global route after hold repair reached its bound; sign-off -85 ps (SS) to -77 ps (FF) from `u_bank2/evt_err_src` into `u_err_collect` (on the unannotated trunk wires, see the clock tree row), shift mode -115 ps from `rst_n`. Rebuild: -20.9 ps (total -19.5 ns) at global route after hold repair reached its bound of 578 buffers; +9.5 ps on placement estimates of the same database | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
-| Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_1`: at the clock tree stage (estimated wires) partition registers -12 to +17 ps from the top's mean of 841 ps; its routed clock report put the east column 234 ps early, but that report had no wire on the trunk's nets (named as instances, so not annotated); with the names fixed in a copy, the routed partition pins lay within -33 to +19 ps of the estimate. Rebuild (commit c8d4a66, balanced trunk): at the clock tree stage the eight partitions' registers at 821.7 to 826.5 ps, the top's at 837.1 ps; routed figures not yet | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Setup at SS, top | 1.25 ns | rebuild (flow's final report, flow extraction): -4.23 ps on 2 endpoints, total -8.3 ps. `top_route_1`: flow -78.8 ps after the final stage (flow constraints, flow extraction), -57.5 ps at global route on the remote port's clock-gate enables; sign-off: -561 ps at SS on 41 endpoints from the core clock into the control clock (`u_err_collect` to `u_csr`), on hold buffers that the flow had placed there; -23 ps at TT | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Hold at FF, top | met | build of `top_route_1`: flow -26.2 ps at global route after hold repair reached its bound; sign-off -85 ps (SS) to -77 ps (FF) from `u_bank2/evt_err_src` into `u_err_collect` (on the unannotated trunk wires, see the clock tree row), shift mode -115 ps from `rst_n`. Rebuild: -20.9 ps (total -19.5 ns) at global route after hold repair reached its bound of 578 buffers (+9.5 ps on placement estimates of the same database); the flow's final report -56.9 ps on 1,865 endpoints, the worst into the pins of the west partitions | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_1`: at the clock tree stage (estimated wires) partition registers -12 to +17 ps from the top's mean of 841 ps; its routed clock report put the east column 234 ps early, but that report had no wire on the trunk's nets (named as instances, so not annotated); with the names fixed in a copy, the routed partition pins lay within -33 to +19 ps of the estimate. Rebuild (commit c8d4a66, balanced trunk): at the clock tree stage the eight partitions' registers at 821.7 to 826.5 ps, the top's at 837.1 ps; routed (`make clocks`, flow extraction) top registers 729.8 to 935.2 ps (mean 837.1), port registers up to 56.1 ps from the mean (limit 62.5), the east half's partitions at 821.2 to 823.1 ps and the west half's at 902.7 to 905.4 ps: the trunk's west branch came out 82 ps slower than the east one | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 28.1 ps (SS), 22.3 (TT), 19.0 (FF) | sign-off `clocks` |
-| Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); rebuild: 0 overflow (16.11%) | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); rebuild: 0 overflow (16.11%), detailed route clean in 16 passes | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition cells | about 23,000 | 23,512 (synthesis), 25,888 routed | `runs/bank_route_2.rst` |
 | Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 51,091 routed with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `runs/top_route_1.rst` |
 | SLVT share | at most 32% | 19.2% partition (routed); 19.4% over all levels (50,073 of 258,195 cells, routed; `make size-figures`) | `runs/bank_route_2.rst` |
@@ -41,18 +43,20 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. The top's rebuild with the flow of commit c8d4a66: detailed route (restarted after the kernel's out-of-memory handler killed the first one, when a test ran beside it), ECO and final stage, then the top's whole sign-off run with DRC and gatesim (about two minutes a DRC window and job, 424 windows), flat timing, the top's scan shift simulation and clock report. Until then the top's sign-off figures are those of `top_route_1`, listed in `signoff/pending`; several of those misses (names, trunk wires, slew at the partition pins, core-to-control setup, reset hold in shift mode, the abstract strip) have causes that the revised flow removes, which only the new sign-off run can confirm.
-2. Hold at the top after global route: the flow's hold repair on global-route parasitics stops at its bound (1% of the cells) with 2,800 endpoints found short and -20.9 ps left (total -19.5 ns), while placement estimates of the same database read +9.5 ps. A hold ECO with new buffers on the extracted wires worked on the old routed top (388 buffers, -84.7 to +5.0 ps), but its incremental detailed route started from every net's guide (under 10% of its first pass in 19 minutes at 3 threads, 23 GB), so the ECO stage still swaps Vt only.
-3. Clock leaf repeaters: `clock_leaves.tcl` gives all far registers of a leaf net one buffer at their centre, also when they lie on both sides of the driver; under global-route parasitics one such buffer has 88 ps of delay and 38 ps of wire at the fast corner. The far registers should be grouped by side.
-4. Setup on the clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready`: -47.7 ps at global route on the rebuild (-57.5 ps on `top_route_1`); the gate's clock pin is about 214 ps ahead of the registers that it clocks, which the port budget, counted from the registers' mean, does not see.
-5. Power of the three workloads from the final netlists and extracted wires: the figures in the table are estimates from placed netlists of an earlier build.
-6. The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, which is armed by the partition's retimed reset before that reset is asserted.
+1. The top's whole sign-off run on the rebuild (commit c8d4a66's flow), then flat timing, which needs its parasitics. Until it is recorded, the top's sign-off figures are those of `top_route_1`, listed in `signoff/pending`; several of those misses (names, trunk wires, slew at the partition pins, core-to-control setup, reset hold in shift mode, the abstract strip) have causes that the revised flow removes, which only the new run can confirm. Its first checks showed two new misses of the structure check, which could not read the old netlist: `axi_bresp[0]` and `axi_rresp[0]` constant and bits 1:0 of both AXI addresses unread, all by the interface specification's design; they are now listed under `[[allow]]` with their reasons and apply from the next run.
+2. The trunk's two branches after routing: the west half's partitions are clocked 82 ps after the east half's (flow extraction), where the clock tree stage had them within 5 ps; both branches have the same length and repeaters, the west one runs through the top's dense logic, and the layers of neither are fixed. The trunk's wires need fixed layers (or a non-default rule), or its balance needs a correction from the routed figures.
+3. Hold at the top: the flow's final report reads -56.9 ps on 1,865 endpoints (the worst into the west partitions' pins, which point 2 makes late). The flow's hold repair after global route stops at its bound (1% of the cells) with -20.9 ps left on global-route parasitics. A hold ECO with new buffers on the extracted wires worked on the old routed top (388 buffers, -84.7 to +5.0 ps), but its incremental detailed route started from every net's guide (under 10% of its first pass in 19 minutes at 3 threads, 23 GB), so the ECO stage still swaps Vt only.
+4. Slew on `scan_mode`: the flow's constraints hold `scan_mode` at 0 by case analysis, and repair leaves such nets alone, so the net from the port to the eight partition pins has no repeater (558 to 1,312 ps at the partition pins in the ECO stage's extraction). The flow constraints should free it as they free `scan_en`. 24 pins in `u_rsp_xbar` and some `lcl0_rsp` ports remain at 352 to 439 ps.
+5. Clock leaf repeaters: `clock_leaves.tcl` gives all far registers of a leaf net one buffer at their centre, also when they lie on both sides of the driver; under global-route parasitics one such buffer has 88 ps of delay and 38 ps of wire at the fast corner. The far registers should be grouped by side.
+6. Setup on the clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready`: -47.7 ps at global route on the rebuild; the last gate of the enable (OA21x2) drives 23 fF to the clock gate (182 ps slew, 91 ps setup), the port's net 27 fF, and the gate's clock pin is about 214 ps ahead of its registers' mean, from which the port budget counts.
+7. Power of the three workloads from the final netlists and extracted wires: the figures in the table are estimates from placed netlists of an earlier build.
+8. The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, which is armed by the partition's retimed reset before that reset is asserted.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`, ASAP7 platform), Verilator 5, Icarus Verilog 13, KLayout with its Python module, Python 3.11 and GNU make.
+The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`, ASAP7 platform), Verilator 5, Icarus Verilog 13, KLayout with its Python module, Python 3.11, GNU make and ImageMagick (for the top's picture).
 
 ## Use
 
@@ -66,6 +70,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make clocks`, `make scan-sim-bank`, `make scan-sim-top`, `make flat-timing`, `make size-figures` | The project's own checks on the final databases, each also run by `make signoff` |
 | `make top-ir-early` | Static drop of the top grid on its floorplan with uniform loads (estimate) |
 | `make top-congestion` | Global route of the placed top, its congestion map and pictures |
+| `make top-picture` | `runs/knoll_smem_routed.png` from the flow's final routing image (ImageMagick) |
 | `bash scripts/power_flat.sh` | Flat power of the full-load, one-port and idle workloads on the placed netlists (outside CI, about 25 minutes) |
 | `make cases` | Rewrites `tests/cases/*.hex` from `model/smem_ref.py` |
 
