@@ -141,3 +141,39 @@ Sign-off's drc check ran on the GDS of ``top_route_1`` with ``--only drc -j 4`` 
 none touches its window, which sign-off's count requires, and re-running the deck on clips with 1.2 um of context
 around each of 224 places found none of them. The partition's raw markers show the same. This run gives no
 verdict; the top's DRC is for its whole sign-off run.
+
+Own checks on the final databases
+---------------------------------
+
+- ``make scan-sim-top``: eight chains of 6,672 to 6,681 flops (the top's own segment of 1,264 or 1,265 flops and
+  one segment of 676 or 677 in each partition), every bit checked in all chains, pass; capture with partition 0's
+  root gate held low: 686 of the 5,411 flops behind it differ (DR-11). Bench built in 555 s.
+- ``make size-figures``: 52,190 top cells besides fill and taps, 259,294 over all levels, 49,211 of them SLVT
+  (19.0%, limit 32%).
+- ``make abstract-match``: the routed partition's abstract equals the flow's.
+
+Sign-off, whole run
+-------------------
+
+``signoff run signoff/knoll_smem.toml -j 11 --record`` on this build. Every check but drc had reported when this
+was written (drc runs window by window, 424 windows at about two minutes a window and job)::
+
+    PASS  lock, size, design, placement, grid, bench, corners, coverage, mutants, lvs, exceptions, constrained, sdc
+    FAIL  rtl, equiv, crossings, parasitics, power, macros   only the rows of top_route_1 in signoff/pending,
+                                                              which ask to be removed
+    FAIL  structure    axi_bresp[0], axi_rresp[0] constant; axi_araddr[1:0], axi_awaddr[1:0] unread
+    FAIL  electrical   slew 50 pins over 0.32 ns at SS (_4505_/A 0.461 ns, port scan_mode 0.458 ns);
+                       capacitance _7714_/Y 24.4 fF (limit 23.04)
+    FAIL  slack        setup func SS -16.7 ps on 3 endpoints (lcl2_rsp_ready to u_rsp_xbar/credit_q[7]);
+                       hold func FF -109.7 ps on 1,330 endpoints (u_csr.inj_data_q[15] to u_bank4/cfg_inj_mask[15]),
+                       31.6 ns in all; func SS -36.6 ps on 2; shift FF 1,375 endpoints
+    FAIL  clocks       clock slew at TT 146 ps (limit 60) at u_clk_rst.bank_clk_en_q[7]/CLK, 19 of 10,113 pins
+    FAIL  ir           VDD 4.23% at output1432 (2.6, 112.6 um), VSS 2.45% at (147.0, 162.5 um), limit 2.1%
+    FAIL  gatesim      0 of 22: every run stops at the partition's RTL assertion smem_bank_queue.sv:106 from
+                       the random starts
+
+Against ``top_route_1``: rtl, equiv, crossings, power and parasitics now run and pass (the netlist has no net named
+as an instance), setup from the core clock into the control clock is met (-561 ps before), the abstract check
+passes, clock slew falls from 249 to 146 ps at TT, and the ECO stage swapped 33 drivers instead of 805. Hold is
+worse: the west partitions are late (clock report above), and hold from the control registers into their
+configuration pins is not repaired by the flow.

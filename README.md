@@ -10,32 +10,36 @@ Knoll-SMEM is the shared memory of one GPU cluster: 64 KiB in eight banks behind
 
 Not signed off as a whole. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message.
 
-The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`). The top `knoll_smem` is routed with no violation left by the router and has a final database and GDS (build of commits 3fff689 and 7c25fe9); its sign-off run left out drc and gatesim, passed 11 checks and failed 11 (below and in `signoff/pending`), six of them because Yosys refuses this build's netlist. The top's flow was revised at commit c8d4a66 against those misses (balanced clock trunk, leaf repeaters, slew limit at every pin, reset hold, the routed partition's views; `runs/top_route_2.rst`), and the top was rebuilt with it from synthesis to GDS (detailed route clean in 16 passes, 2 h 32 min at 14 threads). Its whole sign-off run (DRC and gatesim included) was started on that build and had not finished when this landed; until it is recorded, the top's sign-off figures in the table and in `signoff/pending` are those of `top_route_1`, and figures of the rebuild name `runs/top_route_2.rst`. Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the build of commits 3fff689 (through detailed route) and 7c25fe9 (ECO and final stage); bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze.
+The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`).
+
+The top `knoll_smem` was rebuilt from synthesis to GDS with the flow of commit c8d4a66 (balanced clock trunk, leaf repeaters, slew limit at every pin, reset hold, the routed partition's views), which answers the misses of the first routed build (`runs/top_route_1.rst`, commits 3fff689 and 7c25fe9, whose clock trunk's wires the timer never annotated): detailed route clean in 16 passes (2 h 32 min at 14 threads), record in `runs/top_route_2.rst`. Its whole sign-off run (DRC and gatesim included) was started on that build; when this landed, every check but DRC had reported: lock, size, design, placement, grid, bench, corners, coverage, mutants, lvs, exceptions, constrained and sdc pass; rtl, equiv, crossings, parasitics, power and macros pass all their own items and failed only on the rows of the first build in `signoff/pending` that asked to be removed (now removed); structure failed on the AXI address and response bits that the interface leaves unused (now under `[[allow]]`); electrical, slack, clocks, ir and gatesim fail and are listed in `signoff/pending` with their figures. Those figures are from that run's printed report; the run is recorded in `runs/signoff.csv` once it ends (the rows there of `knoll_smem` so far are the first build's partial run).
+
+Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the rebuild unless a row names `runs/top_route_1.rst`; bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze (the rebuild's whole run passed them again).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports on four banks | 51.2 GB/s | 51.20 GB/s | bench `test=stream` |
 | Setup at SS, partition | 1.25 ns | +6.9 ps (sign-off, routed) | `runs/signoff.csv` |
 | Hold at FF, partition | met | +4.2 ps (sign-off, routed) | `runs/signoff.csv` |
-| Setup at SS, top | 1.25 ns | rebuild (flow's final report, flow extraction): -4.23 ps on 2 endpoints, total -8.3 ps. `top_route_1`: flow -78.8 ps after the final stage (flow constraints, flow extraction), -57.5 ps at global route on the remote port's clock-gate enables; sign-off: -561 ps at SS on 41 endpoints from the core clock into the control clock (`u_err_collect` to `u_csr`), on hold buffers that the flow had placed there; -23 ps at TT | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
-| Hold at FF, top | met | build of `top_route_1`: flow -26.2 ps at global route after hold repair reached its bound; sign-off -85 ps (SS) to -77 ps (FF) from `u_bank2/evt_err_src` into `u_err_collect` (on the unannotated trunk wires, see the clock tree row), shift mode -115 ps from `rst_n`. Rebuild: -20.9 ps (total -19.5 ns) at global route after hold repair reached its bound of 578 buffers (+9.5 ps on placement estimates of the same database); the flow's final report -56.9 ps on 1,865 endpoints, the worst into the pins of the west partitions | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Setup at SS, top | 1.25 ns | rebuild, sign-off: -16.7 ps at SS on 3 endpoints (`lcl2_rsp_ready` to `u_rsp_xbar/credit_q[7]`), total -28.8 ps; flow's final report -4.23 ps on 2 endpoints. `top_route_1`: flow -78.8 ps after the final stage (flow constraints, flow extraction), -57.5 ps at global route on the remote port's clock-gate enables; sign-off: -561 ps at SS on 41 endpoints from the core clock into the control clock (`u_err_collect` to `u_csr`), on hold buffers that the flow had placed there; -23 ps at TT | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Hold at FF, top | met | rebuild, sign-off: -109.7 ps at FF on 1,330 endpoints (worst `u_csr.inj_data_q[15]` to `u_bank4/cfg_inj_mask[15]`, into a west partition), total -31.6 ns; -36.6 ps at SS on 2 endpoints. Build of `top_route_1`: flow -26.2 ps at global route after hold repair reached its bound; sign-off -85 ps (SS) to -77 ps (FF) from `u_bank2/evt_err_src` into `u_err_collect` (on the unannotated trunk wires, see the clock tree row), shift mode -115 ps from `rst_n`. Rebuild: -20.9 ps (total -19.5 ns) at global route after hold repair reached its bound of 578 buffers (+9.5 ps on placement estimates of the same database); the flow's final report -56.9 ps on 1,865 endpoints, the worst into the pins of the west partitions | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_1`: at the clock tree stage (estimated wires) partition registers -12 to +17 ps from the top's mean of 841 ps; its routed clock report put the east column 234 ps early, but that report had no wire on the trunk's nets (named as instances, so not annotated); with the names fixed in a copy, the routed partition pins lay within -33 to +19 ps of the estimate. Rebuild (commit c8d4a66, balanced trunk): at the clock tree stage the eight partitions' registers at 821.7 to 826.5 ps, the top's at 837.1 ps; routed (`make clocks`, flow extraction) top registers 729.8 to 935.2 ps (mean 837.1), port registers up to 56.1 ps from the mean (limit 62.5), the east half's partitions at 821.2 to 823.1 ps and the west half's at 902.7 to 905.4 ps: the trunk's west branch came out 82 ps slower than the east one | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 28.1 ps (SS), 22.3 (TT), 19.0 (FF) | sign-off `clocks` |
 | Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); rebuild: 0 overflow (16.11%), detailed route clean in 16 passes | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition cells | about 23,000 | 23,512 (synthesis), 25,888 routed | `runs/bank_route_2.rst` |
-| Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 51,091 routed with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `runs/top_route_1.rst` |
-| SLVT share | at most 32% | 19.2% partition (routed); 19.4% over all levels (50,073 of 258,195 cells, routed; `make size-figures`) | `runs/bank_route_2.rst` |
+| Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 52,190 routed (rebuild) with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `make size-figures` |
+| SLVT share | at most 32% | 19.2% partition (routed); 19.0% over all levels (49,211 of 259,294 cells, rebuild; `make size-figures`) | `runs/bank_route_2.rst`, `runs/top_route_2.rst` |
 | Partition utilization at start | 52% | 52% with scan flops (56% routed) | `runs/bank_route_2.rst` |
 | Idle standard-cell power | at most 15% of full load | 2.4% (estimate, placed netlists of an earlier build) | `runs/power_flat_1.rst` |
 | One local port | at most 40% of full load | 29.4% (estimate, placed netlists of an earlier build) | `runs/power_flat_1.rst` |
 | Static IR drop, partition | 0.3% at full load | 0.18% VDD, 0.19% VSS (sign-off, SRAM powers of the specification, estimate) | sign-off `ir` |
-| Static IR drop, top | 2.1% at full load | 1.14% VDD, 1.19% VSS (early run, uniform loads, estimate); 1.43% and 1.49% at 1.25 times; sign-off's drop on the routed top could not run on this build's netlist | `runs/top_ir_early_1.rst` |
+| Static IR drop, top | 2.1% at full load | sign-off on the rebuild: VDD 4.23% at the west edge's port buffers (2.6, 112.6 um), VSS 2.45% in the request crossbar (estimate: the SRAM powers of the specification); early run with uniform loads 1.14% and 1.19%, 1.43% and 1.49% at 1.25 times (estimate) | whole sign-off run of the rebuild, `runs/top_ir_early_1.rst` |
 | SRAM enables only on access or scrub cycles | checked in simulation | bench bounds on the models' enable counts | bench `test=workload`, `one_port`, `idle` |
 | Same-word atomic every cycle, response within 6 cycles | 6 cycles in the partition | 6 cycles (11 from port head to response) | bench `test=latency` |
 | Coverage, lines and branches | 90% | 98.8% and 97.5% (partition, recorded run); 98.0% and 96.6% (top, `--only design,bench,coverage,mutants`) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
-| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top: not run, the routed netlist has nets named as instances, which Verilator refuses | `make scan-sim-bank`, `make scan-sim-top` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (27 checks); top: partial run (`--only`, without drc and gatesim): SIGNOFF FAIL, 11 checks pass (lvs, routing, grid, placement, sdc, constrained, exceptions, levels among them), misses listed in `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
+| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top (rebuild): 8 chains of 6,672 to 6,681 flops (the top's own segment of 1,264 or 1,265 and eight partition segments each), every bit checked, pass; DR-11 capture with partition 0's root gate held low: 686 of 5,411 flops behind it differ | `make scan-sim-bank`, `make scan-sim-top` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (27 checks); top (rebuild): whole run, DRC still running at landing; 13 checks pass, the misses are in `signoff/pending` (electrical, slack, clocks, ir, gatesim) | `runs/signoff.csv`, `signoff/pending` |
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
@@ -43,14 +47,15 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. The top's whole sign-off run on the rebuild (commit c8d4a66's flow), then flat timing, which needs its parasitics. Until it is recorded, the top's sign-off figures are those of `top_route_1`, listed in `signoff/pending`; several of those misses (names, trunk wires, slew at the partition pins, core-to-control setup, reset hold in shift mode, the abstract strip) have causes that the revised flow removes, which only the new run can confirm. Its first checks showed two new misses of the structure check, which could not read the old netlist: `axi_bresp[0]` and `axi_rresp[0]` constant and bits 1:0 of both AXI addresses unread, all by the interface specification's design; they are now listed under `[[allow]]` with their reasons and apply from the next run.
+1. The top's sign-off: its whole run on the rebuild was still in DRC at landing (window by window, 424 windows, about two minutes a window and job); flat timing needs that run's parasitics and runs after it. Gatesim at the top fails from the random starts on the partition's RTL assertion at `smem_bank_queue.sv:106`, which the partition's RTL brings into the simulation of the top (see item 9).
 2. The trunk's two branches after routing: the west half's partitions are clocked 82 ps after the east half's (flow extraction), where the clock tree stage had them within 5 ps; both branches have the same length and repeaters, the west one runs through the top's dense logic, and the layers of neither are fixed. The trunk's wires need fixed layers (or a non-default rule), or its balance needs a correction from the routed figures.
-3. Hold at the top: the flow's final report reads -56.9 ps on 1,865 endpoints (the worst into the west partitions' pins, which point 2 makes late). The flow's hold repair after global route stops at its bound (1% of the cells) with -20.9 ps left on global-route parasitics. A hold ECO with new buffers on the extracted wires worked on the old routed top (388 buffers, -84.7 to +5.0 ps), but its incremental detailed route started from every net's guide (under 10% of its first pass in 19 minutes at 3 threads, 23 GB), so the ECO stage still swaps Vt only.
+3. Hold at the top: sign-off reads -109.7 ps at FF on 1,330 endpoints, the worst from the control registers into the west partitions' configuration pins (`u_csr.inj_data_q[15]` to `u_bank4/cfg_inj_mask[15]`): those partitions are late (item 2), and the flow leaves hold from the control clock to sign-off, since with both corners loaded it reads the control clock's latency wrongly. The flow's final report reads -56.9 ps on 1,865 endpoints. The flow's hold repair after global route stops at its bound (1% of the cells) with -20.9 ps left on global-route parasitics. A hold ECO with new buffers on the extracted wires worked on the old routed top (388 buffers, -84.7 to +5.0 ps), but its incremental detailed route started from every net's guide (under 10% of its first pass in 19 minutes at 3 threads, 23 GB), so the ECO stage still swaps Vt only.
 4. Slew on `scan_mode`: the flow's constraints hold `scan_mode` at 0 by case analysis, and repair leaves such nets alone, so the net from the port to the eight partition pins has no repeater (558 to 1,312 ps at the partition pins in the ECO stage's extraction). The flow constraints should free it as they free `scan_en`. 24 pins in `u_rsp_xbar` and some `lcl0_rsp` ports remain at 352 to 439 ps.
 5. Clock leaf repeaters: `clock_leaves.tcl` gives all far registers of a leaf net one buffer at their centre, also when they lie on both sides of the driver; under global-route parasitics one such buffer has 88 ps of delay and 38 ps of wire at the fast corner. The far registers should be grouped by side.
 6. Setup on the clock-gate enables of `u_port_out_rmt` from `rmt_rsp_ready`: -47.7 ps at global route on the rebuild; the last gate of the enable (OA21x2) drives 23 fF to the clock gate (182 ps slew, 91 ps setup), the port's net 27 fF, and the gate's clock pin is about 214 ps ahead of its registers' mean, from which the port budget counts.
 7. Power of the three workloads from the final netlists and extracted wires: the figures in the table are estimates from placed netlists of an earlier build.
-8. The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, which is armed by the partition's retimed reset before that reset is asserted.
+8. Static drop at the top: sign-off reads VDD 4.23% (limit 2.1%) at the port buffers beside the west edge and VSS 2.45% in the request crossbar, where the early run with a uniform load read 1.14%: the top's logic is packed into the west 300 um of the spine. The grid there, or the spread of that logic, needs another look.
+9. The RTL run from a random power-on state (not a sign-off run, which starts RTL from zero) stops at the second edge on the partition's assertion at `rtl/smem_bank_pipe.sv:704`, and the top's gatesim from its random starts on the one at `rtl/smem_bank_queue.sv:106`: both are armed by the partition's retimed reset before that reset acts.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
