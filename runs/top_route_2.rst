@@ -177,3 +177,19 @@ as an instance), setup from the core clock into the control clock is met (-561 p
 passes, clock slew falls from 249 to 146 ps at TT, and the ECO stage swapped 33 drivers instead of 805. Hold is
 worse: the west partitions are late (clock report above), and hold from the control registers into their
 configuration pins is not repaired by the flow.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' final netlists in ``sta`` with the parasitics that the sign-off run
+extracted (the top's, and each partition copy's by ``-path``), one session per mode and corner::
+
+    flat func slow:  setup into 25.1 out 21.0,   hold into 21.0 out 19.5 ps: PASS
+    flat func fast:  setup into 486.8 out 351.1, hold into -121.9 out 23.0 ps: FAIL (882 endpoints)
+    flat shift slow: setup into 4974.0 out 8771.0, hold into 21.0 out 19.5 ps: PASS
+    flat shift fast: setup into 5769.1 out 9101.1, hold into -121.9 out 23.0 ps: FAIL (882 endpoints)
+
+The worst hold path runs from ``u_csr.inj_chk_q[0]`` (control clock) to ``u_bank4/u_pipe/inject_mask[32]``, a west
+partition: the same misses that sign-off's timing at the top reads through the partition's view. ``make
+flat-timing-bad`` rejected both spoiled inputs for their reasons (a missing partition SPEF; a partition netlist with
+a cut net: 8 load pins without a driver).

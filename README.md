@@ -25,6 +25,7 @@ Partition figures come from the build of commit 7c25fe9 and its recorded run; to
 | Hold at FF, top | met | rebuild, sign-off: -109.7 ps at FF on 1,330 endpoints (worst `u_csr.inj_data_q[15]` to `u_bank4/cfg_inj_mask[15]`, into a west partition), total -31.6 ns; -36.6 ps at SS on 2 endpoints. Build of `top_route_1`: flow -26.2 ps at global route after hold repair reached its bound; sign-off -85 ps (SS) to -77 ps (FF) from `u_bank2/evt_err_src` into `u_err_collect` (on the unannotated trunk wires, see the clock tree row), shift mode -115 ps from `rst_n`. Rebuild: -20.9 ps (total -19.5 ns) at global route after hold repair reached its bound of 578 buffers (+9.5 ps on placement estimates of the same database); the flow's final report -56.9 ps on 1,865 endpoints, the worst into the pins of the west partitions | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_1`: at the clock tree stage (estimated wires) partition registers -12 to +17 ps from the top's mean of 841 ps; its routed clock report put the east column 234 ps early, but that report had no wire on the trunk's nets (named as instances, so not annotated); with the names fixed in a copy, the routed partition pins lay within -33 to +19 ps of the estimate. Rebuild (commit c8d4a66, balanced trunk): at the clock tree stage the eight partitions' registers at 821.7 to 826.5 ps, the top's at 837.1 ps; routed (`make clocks`, flow extraction) top registers 729.8 to 935.2 ps (mean 837.1), port registers up to 56.1 ps from the mean (limit 62.5), the east half's partitions at 821.2 to 823.1 ps and the west half's at 902.7 to 905.4 ps: the trunk's west branch came out 82 ps slower than the east one | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 28.1 ps (SS), 22.3 (TT), 19.0 (FF) | sign-off `clocks` |
+| Flat timing across the hierarchy | met at the partition boundaries | rebuild, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): slow corner setup into the partitions +25.1 ps, out +21.0 ps, hold +21.0 and +19.5 ps (func and shift pass); fast corner hold into the partitions -121.9 ps on 882 endpoints (worst `u_csr.inj_chk_q[0]` to `u_bank4/u_pipe/inject_mask[32]`), out +23.0 ps: FAIL | `make flat-timing` |
 | Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); rebuild: 0 overflow (16.11%), detailed route clean in 16 passes | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition cells | about 23,000 | 23,512 (synthesis), 25,888 routed | `runs/bank_route_2.rst` |
 | Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 52,190 routed (rebuild) with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `make size-figures` |
@@ -47,7 +48,7 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. The top's sign-off: its whole run on the rebuild was still in DRC at landing (window by window, 424 windows, about two minutes a window and job); flat timing needs that run's parasitics and runs after it. Gatesim at the top fails from the random starts on the partition's RTL assertion at `smem_bank_queue.sv:106`, which the partition's RTL brings into the simulation of the top (see item 9).
+1. The top's sign-off: its whole run on the rebuild was still in DRC at landing (window by window, 424 windows, about two minutes a window and job). Flat timing ran on that run's parasitics and fails hold into the west partitions at the fast corner (-121.9 ps, 882 endpoints; items 2 and 3). Gatesim at the top fails from the random starts on the partition's RTL assertion at `smem_bank_queue.sv:106`, which the partition's RTL brings into the simulation of the top (see item 9).
 2. The trunk's two branches after routing: the west half's partitions are clocked 82 ps after the east half's (flow extraction), where the clock tree stage had them within 5 ps; both branches have the same length and repeaters, the west one runs through the top's dense logic, and the layers of neither are fixed. The trunk's wires need fixed layers (or a non-default rule), or its balance needs a correction from the routed figures.
 3. Hold at the top: sign-off reads -109.7 ps at FF on 1,330 endpoints, the worst from the control registers into the west partitions' configuration pins (`u_csr.inj_data_q[15]` to `u_bank4/cfg_inj_mask[15]`): those partitions are late (item 2), and the flow leaves hold from the control clock to sign-off, since with both corners loaded it reads the control clock's latency wrongly. The flow's final report reads -56.9 ps on 1,865 endpoints. The flow's hold repair after global route stops at its bound (1% of the cells) with -20.9 ps left on global-route parasitics. A hold ECO with new buffers on the extracted wires worked on the old routed top (388 buffers, -84.7 to +5.0 ps), but its incremental detailed route started from every net's guide (under 10% of its first pass in 19 minutes at 3 threads, 23 GB), so the ECO stage still swaps Vt only.
 4. Slew on `scan_mode`: the flow's constraints hold `scan_mode` at 0 by case analysis, and repair leaves such nets alone, so the net from the port to the eight partition pins has no repeater (558 to 1,312 ps at the partition pins in the ECO stage's extraction). The flow constraints should free it as they free `scan_en`. 24 pins in `u_rsp_xbar` and some `lcl0_rsp` ports remain at 352 to 439 ps.
