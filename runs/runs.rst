@@ -18,13 +18,13 @@ top_cts_1         knoll_smem  5eafe3f  clock tree, global route    -147.7    -9,
 top_cts_2         knoll_smem  c8ce7c8  clock trunk, global route   -79.3     -507.5  -35.3 ps  0         n/a    detailed route stopped at 50%
 bank_route_2      smem_bank   7c25fe9  GDS, whole sign-off (PASS)  +6.9      0       +4.2 ps   0         0      core 168.59 x 84.24 um, 56%
 top_route_1       knoll_smem  7c25fe9  GDS, partial sign-off       -78.8     -156.7  -26.2 ps  0         n/a    die 725.44 x 281.88 um
-top_route_2       knoll_smem  c8d4a66  GDS, whole sign-off         -16.7     -28.8   -110 ps   0         n/a    die 725.44 x 281.88 um
+top_route_2       knoll_smem  c8d4a66  GDS, whole sign-off         -16.7     -28.8   -110 ps   0         0      die 725.44 x 281.88 um
 ================  ==========  =======  ==========================  ========  ======  ========  ========  =====  ===============================
 
 The value in parentheses is the worst setup slack. Slacks of bank_route_1 and
 bank_route_2 are sign-off's (slow corner for setup, fast for hold, extracted
 parasitics); the others are the flow's own (top_route_1: setup from the flow's
-final report, hold from global route; top_route_2: sign-off's, its drc still running when recorded). Records:
+final report, hold from global route; top_route_2: sign-off's, whole run). Records:
 ``bank_synthesis_lanes.rst``, ``bank_place_1.rst``, ``top_place_1.rst``,
 ``bank_scan_1.rst``, ``bank_route_1.rst``, ``top_cts_1.rst``, ``top_cts_2.rst``, ``bank_route_2.rst``,
 ``top_route_1.rst``, ``top_route_2.rst``, the early drop

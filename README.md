@@ -12,7 +12,7 @@ Not signed off as a whole. RTL freeze is declared at commit 5eac391: later RTL c
 
 The partition `smem_bank` is signed off: its whole `signoff run` on the build of commit 7c25fe9 gave SIGNOFF PASS (27 checks, DRC, LVS, gatesim, electrical and IR among them; figures in `runs/signoff.csv`, build in `runs/bank_route_2.rst`).
 
-The top `knoll_smem` was rebuilt from synthesis to GDS with the flow of commit c8d4a66 (balanced clock trunk, leaf repeaters, slew limit at every pin, reset hold, the routed partition's views), which answers the misses of the first routed build (`runs/top_route_1.rst`, commits 3fff689 and 7c25fe9, whose clock trunk's wires the timer never annotated): detailed route clean in 16 passes (2 h 32 min at 14 threads), record in `runs/top_route_2.rst`. Its whole sign-off run (DRC and gatesim included) was started on that build; when this landed, every check but DRC had reported: lock, size, design, placement, grid, bench, corners, coverage, mutants, lvs, exceptions, constrained and sdc pass; rtl, equiv, crossings, parasitics, power and macros pass all their own items and failed only on the rows of the first build in `signoff/pending` that asked to be removed (now removed); structure failed on the AXI address and response bits that the interface leaves unused (now under `[[allow]]`); electrical, slack, clocks, ir and gatesim fail and are listed in `signoff/pending` with their figures. Those figures are from that run's printed report; the run is recorded in `runs/signoff.csv` once it ends (the rows there of `knoll_smem` so far are the first build's partial run).
+The top `knoll_smem` was rebuilt from synthesis to GDS with the flow of commit c8d4a66 (balanced clock trunk, leaf repeaters, slew limit at every pin, reset hold, the routed partition's views), which answers the misses of the first routed build (`runs/top_route_1.rst`, commits 3fff689 and 7c25fe9, whose clock trunk's wires the timer never annotated): detailed route clean in 16 passes (2 h 32 min at 14 threads), record in `runs/top_route_2.rst`. Its whole sign-off run (every check, DRC and gatesim included, recorded in `runs/signoff.csv`) gave SIGNOFF FAIL with 17 checks passing, DRC, LVS, routing, grid, placement, sdc, constrained, exceptions, bench, coverage and mutants among them. rtl, equiv, crossings, parasitics, power and macros passed all their own items and failed only on the rows of the first build in `signoff/pending` that asked to be removed (now removed); structure failed on the AXI address and response bits that the interface leaves unused (now under `[[allow]]` with the specification's reasons); electrical, slack, clocks, ir and gatesim fail and are listed in `signoff/pending` with their figures.
 
 Partition figures come from the build of commit 7c25fe9 and its recorded run; top figures from the rebuild unless a row names `runs/top_route_1.rst`; bench, coverage and mutant figures from the partition's recorded run and, for the top, from a run of those checks alone on the RTL of the freeze (the rebuild's whole run passed them again).
 
@@ -40,7 +40,8 @@ Partition figures come from the build of commit 7c25fe9 and its recorded run; to
 | Coverage, lines and branches | 90% | 98.8% and 97.5% (partition, recorded run); 98.0% and 96.6% (top, `--only design,bench,coverage,mutants`) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
 | Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top (rebuild): 8 chains of 6,672 to 6,681 flops (the top's own segment of 1,264 or 1,265 and eight partition segments each), every bit checked, pass; DR-11 capture with partition 0's root gate held low: 686 of 5,411 flops behind it differ | `make scan-sim-bank`, `make scan-sim-top` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (27 checks); top (rebuild): whole run, DRC still running at landing; 13 checks pass, the misses are in `signoff/pending` (electrical, slack, clocks, ir, gatesim) | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (27 checks); top (rebuild): whole run SIGNOFF FAIL, 17 checks pass (DRC on 424 of 2,117 windows, LVS, routing among them); misses in `signoff/pending`: electrical (slew 50 pins, one capacitance pin), slack (setup -16.7 ps, hold -109.7 ps), clocks (slew 146 ps at TT on 19 pins), ir (VDD 4.23%), gatesim (partition RTL assertion from random starts) | `runs/signoff.csv`, `signoff/pending` |
+| Power at full load, all levels | reported | 286.4 mW (sign-off `power`, the rebuild: workload activity of the bench, each partition with the 30.73 mW of its own run, SRAM powers of the specification; estimate) | `runs/signoff.csv` |
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
@@ -48,7 +49,7 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. The top's sign-off: its whole run on the rebuild was still in DRC at landing (window by window, 424 windows, about two minutes a window and job). Flat timing ran on that run's parasitics and fails hold into the west partitions at the fast corner (-121.9 ps, 882 endpoints; items 2 and 3). Gatesim at the top fails from the random starts on the partition's RTL assertion at `smem_bank_queue.sv:106`, which the partition's RTL brings into the simulation of the top (see item 9).
+1. The top's sign-off misses (whole run on the rebuild, SIGNOFF FAIL): hold (items 2 and 3), slew (item 4), clock slew at TT (146 ps on 19 pins, not traced yet), one pin over its capacitance limit (`_7714_/Y`, 24.4 fF), drop (item 8) and gatesim (item 9). Flat timing ran on that run's parasitics and fails hold into the west partitions at the fast corner (-121.9 ps, 882 endpoints). Gatesim at the top fails from the random starts on the partition's RTL assertion at `smem_bank_queue.sv:106`, which the partition's RTL brings into the simulation of the top (see item 9).
 2. The trunk's two branches after routing: the west half's partitions are clocked 82 ps after the east half's (flow extraction), where the clock tree stage had them within 5 ps; both branches have the same length and repeaters, the west one runs through the top's dense logic, and the layers of neither are fixed. The trunk's wires need fixed layers (or a non-default rule), or its balance needs a correction from the routed figures.
 3. Hold at the top: sign-off reads -109.7 ps at FF on 1,330 endpoints, the worst from the control registers into the west partitions' configuration pins (`u_csr.inj_data_q[15]` to `u_bank4/cfg_inj_mask[15]`): those partitions are late (item 2), and the flow leaves hold from the control clock to sign-off, since with both corners loaded it reads the control clock's latency wrongly. The flow's final report reads -56.9 ps on 1,865 endpoints. The flow's hold repair after global route stops at its bound (1% of the cells) with -20.9 ps left on global-route parasitics. A hold ECO with new buffers on the extracted wires worked on the old routed top (388 buffers, -84.7 to +5.0 ps), but its incremental detailed route started from every net's guide (under 10% of its first pass in 19 minutes at 3 threads, 23 GB), so the ECO stage still swaps Vt only.
 4. Slew on `scan_mode`: the flow's constraints hold `scan_mode` at 0 by case analysis, and repair leaves such nets alone, so the net from the port to the eight partition pins has no repeater (558 to 1,312 ps at the partition pins in the ECO stage's extraction). The flow constraints should free it as they free `scan_en`. 24 pins in `u_rsp_xbar` and some `lcl0_rsp` ports remain at 352 to 439 ps.
