@@ -115,6 +115,10 @@ trunk net; slow corner, the partition's mean register insertion from its own rou
     u_bank0, u_bank1, u_bank4, u_bank5   618.2 to 620.9 ps at the pin, 902.7 to 905.4 ps at the registers
     u_bank2, u_bank3, u_bank6, u_bank7   536.7 to 538.6 ps at the pin, 821.2 to 823.1 ps at the registers
 
+At the fast corner (partition mean 173.2 ps): top registers 451.7 to 620.1 ps (mean 514.9), port registers up to
+62.9 ps from the mean, the east half's partitions' registers at 551.7 to 552.8 ps and the west half's at 617.7 to
+621.9 ps, 104 ps after the top's mean.
+
 The columns of each half agree within 3 ps, but the west half's branch of the trunk came out 82 ps slower than
 the east half's, where the clock tree stage had them within 5 ps and global-route parasitics 41 ps apart. The two
 branches have the same length and repeaters in the same places (as placed: ``clock_trunk_0_*`` westward over the

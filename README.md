@@ -23,7 +23,7 @@ Partition figures come from the build of commit 7c25fe9 and its recorded run; to
 | Hold at FF, partition | met | +4.2 ps (sign-off, routed) | `runs/signoff.csv` |
 | Setup at SS, top | 1.25 ns | rebuild, sign-off: -16.7 ps at SS on 3 endpoints (`lcl2_rsp_ready` to `u_rsp_xbar/credit_q[7]`), total -28.8 ps; flow's final report -4.23 ps on 2 endpoints. `top_route_1`: flow -78.8 ps after the final stage (flow constraints, flow extraction), -57.5 ps at global route on the remote port's clock-gate enables; sign-off: -561 ps at SS on 41 endpoints from the core clock into the control clock (`u_err_collect` to `u_csr`), on hold buffers that the flow had placed there; -23 ps at TT | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Hold at FF, top | met | rebuild, sign-off: -109.7 ps at FF on 1,330 endpoints (worst `u_csr.inj_data_q[15]` to `u_bank4/cfg_inj_mask[15]`, into a west partition), total -31.6 ns; -36.6 ps at SS on 2 endpoints. Build of `top_route_1`: flow -26.2 ps at global route after hold repair reached its bound; sign-off -85 ps (SS) to -77 ps (FF) from `u_bank2/evt_err_src` into `u_err_collect` (on the unannotated trunk wires, see the clock tree row), shift mode -115 ps from `rst_n`. Rebuild: -20.9 ps (total -19.5 ns) at global route after hold repair reached its bound of 578 buffers (+9.5 ps on placement estimates of the same database); the flow's final report -56.9 ps on 1,865 endpoints, the worst into the pins of the west partitions | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
-| Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_1`: at the clock tree stage (estimated wires) partition registers -12 to +17 ps from the top's mean of 841 ps; its routed clock report put the east column 234 ps early, but that report had no wire on the trunk's nets (named as instances, so not annotated); with the names fixed in a copy, the routed partition pins lay within -33 to +19 ps of the estimate. Rebuild (commit c8d4a66, balanced trunk): at the clock tree stage the eight partitions' registers at 821.7 to 826.5 ps, the top's at 837.1 ps; routed (`make clocks`, flow extraction) top registers 729.8 to 935.2 ps (mean 837.1), port registers up to 56.1 ps from the mean (limit 62.5), the east half's partitions at 821.2 to 823.1 ps and the west half's at 902.7 to 905.4 ps: the trunk's west branch came out 82 ps slower than the east one | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_1`: at the clock tree stage (estimated wires) partition registers -12 to +17 ps from the top's mean of 841 ps; its routed clock report put the east column 234 ps early, but that report had no wire on the trunk's nets (named as instances, so not annotated); with the names fixed in a copy, the routed partition pins lay within -33 to +19 ps of the estimate. Rebuild (commit c8d4a66, balanced trunk): at the clock tree stage the eight partitions' registers at 821.7 to 826.5 ps, the top's at 837.1 ps; routed (`make clocks`, flow extraction) top registers 729.8 to 935.2 ps (mean 837.1), port registers up to 56.1 ps from the mean (limit 62.5), the east half's partitions at 821.2 to 823.1 ps and the west half's at 902.7 to 905.4 ps: the trunk's west branch came out 82 ps slower than the east one; fast corner: top mean 514.9 ps, port registers up to 62.9 ps from it, west partitions 104 ps after it | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 28.1 ps (SS), 22.3 (TT), 19.0 (FF) | sign-off `clocks` |
 | Flat timing across the hierarchy | met at the partition boundaries | rebuild, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): slow corner setup into the partitions +25.1 ps, out +21.0 ps, hold +21.0 and +19.5 ps (func and shift pass); fast corner hold into the partitions -121.9 ps on 882 endpoints (worst `u_csr.inj_chk_q[0]` to `u_bank4/u_pipe/inject_mask[32]`), out +23.0 ps: FAIL | `make flat-timing` |
 | Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); rebuild: 0 overflow (16.11%), detailed route clean in 16 passes | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
