@@ -76,11 +76,29 @@ route_targets = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # ECO on the routed level (flow/eco), from the route stage's result with fill cells (5_3_fillcell.odb) to the
 # 5_route.odb that the final stage reads. Its scripts lie outside the floorplan and placement inputs.
 eco_inputs := $(sort $(wildcard flow/eco/*.tcl))
-eco = ($(call openroad,$(1),ECO_IN=$(call results,$(1))/5_3_fillcell.odb ECO_SDC=$(call results,$(1))/5_route.sdc \
+eco = ($(call openroad,$(1),ECO_IN=$(2) ECO_SDC=$(call results,$(1))/5_route.sdc \
 	ECO_SPEF=$(BUILD)/$(1)/eco.spef ECO_SWAPS=$(BUILD)/$(1)/eco_swaps.tsv,$(CURDIR)/flow/eco/slew_vt.tcl) \
-	> $(BUILD)/$(1)/eco.log) && ($(call openroad,$(1),ECO_IN=$(call results,$(1))/5_3_fillcell.odb \
+	> $(BUILD)/$(1)/eco.log) && ($(call openroad,$(1),ECO_IN=$(2) \
 	ECO_SWAPS_IN=$(BUILD)/$(1)/eco_swaps.tsv ECO_OUT=$(call results,$(1))/5_route.odb,$(CURDIR)/flow/eco/slew_vt.tcl) \
 	>> $(BUILD)/$(1)/eco.log)
+
+# The top's ECO adds cells (scripts/eco_route.tcl): extraction, hold at the output ports in the shift mode, slew,
+# hold and clock fixes in the functional mode (with the route stage's constraints, which keep the clock tree
+# stage's exceptions between the core and the control clock: the flow's own file lacks them, and a session with
+# it read -254.6 ps of hold from the core clock into the control registers, by the mixed latencies of two corners), and the detailed route of the touched nets at the route stage's
+# thread count. The Vt swaps of flow/eco are the partition's: on the build of run top_route_3 they were chosen
+# on timing read with hierarchical SPEF names (scripts/flat_spef.tcl), and sign-off's setup had 68 ps to spare.
+top_eco_inputs := scripts/eco_route.tcl scripts/eco_clock.tcl scripts/flat_spef.tcl constraints/knoll_smem.shift.sdc \
+	constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc
+top_eco_step = ($(call openroad,$(top),ECO_STEP=$(1) ECO_IN=$(call results,$(top))/$(2) \
+	ECO_OUT=$(call results,$(top))/$(3) ECO_SDC=$(4) ECO_SPEF=$(BUILD)/$(top)/eco_route.spef \
+	ECO_REPORTS=$(BUILD)/$(top) ECO_THREADS=$(TOP_ROUTE_CORES),$(CURDIR)/scripts/eco_route.tcl) \
+	> $(BUILD)/$(top)/eco_route_$(1).log 2>&1 || { tail -5 $(BUILD)/$(top)/eco_route_$(1).log; false; })
+top_eco = $(call top_eco_step,flatten,5_3_fillcell.odb,5_4_eco_flat.def,) && \
+	$(call top_eco_step,extract,5_4_eco_flat.def,5_4_eco_flat.odb,) && \
+	$(call top_eco_step,shift,5_4_eco_flat.odb,5_4_eco_shift.odb,$(CURDIR)/constraints/$(top).shift.sdc) && \
+	$(call top_eco_step,func,5_4_eco_shift.odb,5_4_eco_func.odb,$(call results,$(top))/5_route.sdc) && \
+	$(call top_eco_step,route,5_4_eco_func.odb,5_route.odb,)
 
 # Hold repair of the globally routed top (scripts/hold_repair.tcl): both corners with the flow's constraints,
 # then the fast and the slow corner alone for the control clock's paths, from the flow's result kept as 5_1_grt_flow.odb to the
@@ -122,7 +140,7 @@ $(eval $(call stage,bank-grt,$(bank),grt,cts,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-grt),$(call results,$(bank))/5_1_grt.odb))
 $(eval $(call stage,bank-route,$(bank),route,grt,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),$(route_targets) NUM_CORES=$(ROUTE_CORES)),$(call results,$(bank))/5_route.odb))
-$(eval $(call stage,bank-eco,$(bank),eco,route,$(eco_inputs),$(call eco,$(bank)),$(call results,$(bank))/5_route.odb))
+$(eval $(call stage,bank-eco,$(bank),eco,route,$(eco_inputs),$(call eco,$(bank),$(call results,$(bank))/5_3_fillcell.odb),$(call results,$(bank))/5_route.odb))
 $(eval $(call stage,bank-final,$(bank),final,eco,$(call place_inputs,$(bank)),\
 	$(call orfs,$(bank),do-finish) && $(call orfs,$(bank),do-gds),$(call results,$(bank))/6_final.gds))
 
@@ -196,7 +214,7 @@ $(eval $(call stage,top-hold,$(top),hold,grt,$(hold_inputs),$(call hold,$(top)),
 $(eval $(call stage,top-route,$(top),route,hold,$(call place_inputs,$(top)),\
 	$(call orfs,$(top),$(route_targets) NUM_CORES=$(TOP_ROUTE_CORES)),$(call results,$(top))/5_route.odb))
 top-final: bank-final
-$(eval $(call stage,top-eco,$(top),eco,route,$(eco_inputs),$(call eco,$(top)),$(call results,$(top))/5_route.odb))
+$(eval $(call stage,top-eco,$(top),eco,route,$(top_eco_inputs),$(top_eco),$(call results,$(top))/5_route.odb))
 $(eval $(call stage,top-final,$(top),final,eco,$(call place_inputs,$(top)) $(call results,$(bank))/6_final.gds,\
 	$(call orfs,$(top),do-finish) && $(call orfs,$(top),do-gds),$(call results,$(top))/6_final.gds))
 

@@ -1,11 +1,12 @@
 # one corner per session: CORNERS names it
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] flat_spef.tcl]
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 if {[info exists ::env(CLOCK_SPEF)]} {
-  read_spef $::env(CLOCK_SPEF)
+  read_flat_spef $::env(CLOCK_SPEF)
 } elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)]} {
   source $::env(LAYER_PARASITICS_FILE)
   if {![grt::have_routes]} { error "clock_report.tcl: $::env(CLOCK_ODB) has no global routes" }
