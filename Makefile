@@ -86,8 +86,8 @@ eco = ($(call openroad,$(1),ECO_IN=$(2) ECO_SDC=$(call results,$(1))/5_route.sdc
 # hold and clock fixes in the functional mode (with the route stage's constraints, which keep the clock tree
 # stage's exceptions between the core and the control clock: the flow's own file lacks them, and a session with
 # it read -254.6 ps of hold from the core clock into the control registers, by the mixed latencies of two corners), and the detailed route of the touched nets at the route stage's
-# thread count. The Vt swaps of flow/eco are the partition's: on the build of run top_route_3 they were chosen
-# on timing read with hierarchical SPEF names (scripts/flat_spef.tcl), and sign-off's setup had 68 ps to spare.
+# thread count. The Vt swaps of flow/eco are the partition's: on the top they were chosen on the hierarchical
+# database's timing, and sign-off's setup at SS on the build of run top_route_3 had +12.6 ps.
 top_eco_inputs := scripts/eco_route.tcl scripts/eco_clock.tcl scripts/flat_spef.tcl constraints/knoll_smem.shift.sdc \
 	constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc
 top_eco_step = ($(call openroad,$(top),ECO_STEP=$(1) ECO_IN=$(call results,$(top))/$(2) \

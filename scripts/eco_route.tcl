@@ -30,9 +30,8 @@ if {$step eq "flatten"} {
 
 # extract: the flat DEF read into a database of its own, with the clock tree's escaped slashes taken out of the
 # names, the cut layers given the platform's via resistances (setRC.tcl gives them in kilohms), the database
-# written before extraction, and the parasitics extracted. Read with its hierarchy, the routed database took some
-# SPEF names as a module's nets and the escaped ones whole: on the build of run top_route_3 a flow session read
-# setup -51 ps at a request-crossbar register where sign-off read +56 ps.
+# written before extraction, and the parasitics extracted. That is the layout as sign-off reads it: on the build of
+# run top_route_3 a session on it read sign-off's worst hold at FF and its slews (runs/closure_5.rst).
 if {$step eq "extract"} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
