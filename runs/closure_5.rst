@@ -154,4 +154,23 @@ stopped on ``EST-0104`` (the clock edits lay outside the resizer's incremental p
 estimated again and the extraction read over the estimates after them); with the flow's own constraint file in
 place of the route stage's, the session lacked the clock-tree stage's exceptions between the two clocks and read
 -254.6 ps of hold into the control registers; and a shift session with every input in read 1,777 endpoints under
-its margin through the reset ports' scan bypass.
+its margin through the reset ports' scan bypass. The functional session with the flow's own constraint file had
+gone on to its detailed route, which ran for 12 minutes beside the route of the run that counts before it was
+stopped; it wrote nothing that the later stages read.
+
+Detailed route of the ECO
+-------------------------
+
+The route session's first pass took 32 minutes at 14 threads and ended with 4,590 violations (the full route of
+this build: 29,038 after 43 minutes), the second 30 minutes with 779, at a peak of 25.3 GB. The third pass then
+stopped at once::
+
+    [ERROR DRT-1231] Pin u_port_out_lcl0/g_store\[1\].payload_q\[76\]$_DFF_P_/D does not have access point
+
+The pin is on a net that no repair touched: its register abuts cells that the repairs added or moved, whose new
+shapes took the access point that the router had kept for it. The stage wrote no database, so the top's
+``6_final`` of this landing is still the build of top_route_3 that sign-off judged above, and the misses of
+``signoff/pending`` stand for it. Each repair session now also routes again the signal nets of the cells that abut
+a new, resized or moved cell (four sites either side in its row), marked for the incremental global route by
+taking one sink pin off and on again. That rerun of the whole stage was started at the end of this landing and
+has no result here.

@@ -174,6 +174,7 @@ check_placement -verbose
 set touched [dict create]
 set added 0
 set changed 0
+set moved_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -183,12 +184,59 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
+  lappend moved_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
 }
+
+# The first complete run of this stage on the build of run top_route_3 stopped in its detailed route, at the start
+# of the second pass after 84 minutes, with DRT-1231 (no access point) at u_port_out_lcl0/g_store[1].payload_q[76]/D,
+# a pin on a net that no repair had touched. The signal nets of the cells that abut a new, resized or moved cell
+# (within abut_sites sites in its row) are routed again too. A net is marked for the incremental global route by
+# taking one of its sink pins off and on again, which changes nothing in the netlist.
+set abut_sites 4
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bucket_width [expr {20 * $site_width}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bucket [expr {[$box xMin] / $bucket_width}]} {$bucket <= [$box xMax] / $bucket_width} {incr bucket} {
+    dict lappend buckets "[$box yMin],$bucket" $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $moved_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $abut_sites * $site_width}]
+  set x1 [expr {[$box xMax] + $abut_sites * $site_width}]
+  for {set bucket [expr {$x0 / $bucket_width}]} {$bucket <= $x1 / $bucket_width} {incr bucket} {
+    if {![dict exists $buckets "[$box yMin],$bucket"]} continue
+    foreach other [dict get $buckets "[$box yMin],$bucket"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
+        if {[dict exists $touched [$net getName]]} continue
+        dict set neighbours [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $neighbours {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+  dict set touched $name $net
+}
+puts "eco_route.tcl: $step: [dict size $neighbours] signal nets of abutting cells routed again"
 # nets that lost a pin to a new buffer are among the buffer's nets already; rewired nets are added
 dict for {name net} $rewired { dict set touched $name $net }
 set destroyed 0
