@@ -172,5 +172,6 @@ shapes took the access point that the router had kept for it. The stage wrote no
 ``6_final`` of this landing is still the build of top_route_3 that sign-off judged above, and the misses of
 ``signoff/pending`` stand for it. Each repair session now also routes again the signal nets of the cells that abut
 a new, resized or moved cell (four sites either side in its row), marked for the incremental global route by
-taking one sink pin off and on again. That rerun of the whole stage was started at the end of this landing and
-has no result here.
+taking one sink pin off and on again. In the rerun of the whole stage, the shift session so added 162 nets and
+the functional session 2,350 (5,524 nets' wires removed in all there), its repairs otherwise as before; its
+detailed route was running when this landing was made and has no result here.
