@@ -173,6 +173,8 @@ shapes took the access point that the router had kept for it. The stage wrote no
 ``signoff/pending`` stand for it. Each repair session now also routes again the signal nets of the cells that abut
 a new, resized or moved cell (four sites either side in its row), marked for the incremental global route by
 taking one sink pin off and on again. In the rerun of the whole stage, the shift session so added 162 nets and
-the functional session 2,350 (5,524 nets' wires removed in all there), its repairs otherwise as before. Its detailed route went past the point where the first one stopped (passes
-ending with 3,878, 643 and 609 violations, about 20 to 35 minutes each at 14 threads) and was still running when
-this landing was made, so it has no result here.
+the functional session 2,350 (5,524 nets' wires removed in all there), its repairs otherwise as before. Its detailed route went past the point where the first one stopped, with passes
+ending at 3,878, 643, 609, 575 and 573 violations (about 15 to 35 minutes each at 14 threads): after the third
+pass it barely converged, and it was still running when this landing was made, so it has no result here. Where
+those last 573 violations lie (``make top-route-violations`` on the route's reports) is the first thing to read
+before the stage runs again.
