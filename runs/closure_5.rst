@@ -176,5 +176,5 @@ taking one sink pin off and on again. In the rerun of the whole stage, the shift
 the functional session 2,350 (5,524 nets' wires removed in all there), its repairs otherwise as before. Its detailed route went past the point where the first one stopped, with passes
 ending at 3,878, 643, 609, 575 and 573 violations (about 15 to 35 minutes each at 14 threads): after the third
 pass it barely converged, and it was still running when this landing was made, so it has no result here. Where
-those last 573 violations lie (``make top-route-violations`` on the route's reports) is the first thing to read
-before the stage runs again.
+those last 573 violations lie (the session's marker reports ``eco_route_drc.rpt``, placed as
+``scripts/route_violations.py`` places the flow's) is the first thing to read before the stage runs again.
