@@ -86,7 +86,8 @@ eco = ($(call openroad,$(1),ECO_IN=$(2) ECO_SDC=$(call results,$(1))/5_route.sdc
 # hold and clock fixes in the functional mode (with the route stage's constraints, which keep the clock tree
 # stage's exceptions between the core and the control clock: the flow's own file lacks them, and a session with
 # it read -254.6 ps of hold from the core clock into the control registers, by the mixed latencies of two corners), and the detailed route of the touched nets at the route stage's
-# thread count. The Vt swaps of flow/eco are the partition's: on the top they were chosen on the hierarchical
+# thread count: three passes, then a reroute of the nets at the markers left, of the cells beside them and of
+# every net without a wire. The Vt swaps of flow/eco are the partition's: on the top they were chosen on the hierarchical
 # database's timing, and sign-off's setup at SS on the build of run top_route_3 had +12.6 ps.
 top_eco_inputs := scripts/eco_route.tcl scripts/eco_clock.tcl scripts/flat_spef.tcl constraints/knoll_smem.shift.sdc \
 	constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc
