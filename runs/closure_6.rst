@@ -62,20 +62,24 @@ peak 28.1 GB; on M1 11 where the route step had 149) and 3,063, then in the thir
     [ERROR DRT-1231] Pin u_rsp_xbar/g_west\[3\].payload_q\[142\]$_DFF_P_/SI does not have access point
 
 The pin's net (``u_rsp_xbar/_00470_``) was a kept one; the register's scan enable net (``net31007``, 54 pins) was one
-of the open nets that this step routed anew. The router reported pin access for 4,440 pins only, those of the nets
-that it was given: a kept net that a later pass tears up has no access point. The step wrote no database.
+of the open nets that this step routed anew. The step wrote no database.
 
-The reroute now computes the access points of every pin (``pin_access``, as the flow's global route stage does)
-before its global route. Its second run started at 12:34 and had not reached the third pass's point when this
-landing was made; it has no result here.
+The reroute then computed the access points of every pin (``pin_access``, as the flow's global route stage does)
+ahead of its global route, on the reading that the router had analysed only the pins of the nets it was given.
+That reading was wrong: ``pin_access`` reported the same 4,440 pins (the pins of the 616 distinct cell patterns, not
+of the nets), and the second run's first pass ended with the same 56,242 violations. Whether it stops at the same
+pin could not be seen before this landing. The help's remedy for DRT-1231 after an ECO, to remove that pin's net's
+wires too and route again, needs the pin's name, which the router gives only in its log; the cause, why a kept
+net's pin loses its access in a later pass, was not found.
 
 What stays open
 ---------------
 
 - The ECO stage has no routed result: the top's hold, slew, clock slew and port register skew misses of
   ``signoff/pending`` stand as the build of top_route_3 has them.
-- Whether ``pin_access`` ahead of the router's own access analysis removes the DRT-1231 stop is not known; if not,
-  the fallback is the one that the route step's design avoided: every wire removed, every net guided and routed in
-  detail (the full top route took 2 h 49 min at 14 threads).
+- The DRT-1231 stop of the reroute is not fixed. Ways left: remove the wires of the named pin's net and of its
+  cell's other nets and route again (one more detailed route of about an hour and a half); reroute the nets of
+  every cell on a net that is routed anew; or the fallback that the route step's design avoided, every wire
+  removed and every net guided and routed in detail (the full top route took 2 h 49 min at 14 threads).
 - The route step's 3,274 open nets show that the first ECO design never routed the nets that it meant to route
   again; the reroute step catches them, and its end check stops on any net left without a wire.

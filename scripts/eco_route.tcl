@@ -225,10 +225,11 @@ if {$step eq "reroute"} {
     puts "eco_route.tcl: reroute round $round: [dict size $nets] nets routed again ($from_sources named by the markers, [llength $opens] without a wire), wires of $destroyed removed"
     # A global route of every net, of which only the nets to route keep their guides: the detailed router
     # routes a net that has guides and no wire, and keeps the wires of the others.
-    # Access points of every pin, as the flow's global route stage computes them: the detailed router computes
-    # them only for the pins of the nets it is given, and its first reroute on the build of run top_route_3 stopped
-    # in its third pass with DRT-1231 (no access point) at u_rsp_xbar/g_west[3].payload_q[142]/SI, a kept net's pin
-    # on a register whose scan enable net, left open by the route step, it had routed anew.
+    # Access points of every pin, as the flow's global route stage computes them. The first reroute on the build of
+    # run top_route_3 stopped in its third pass with DRT-1231 (no access point) at
+    # u_rsp_xbar/g_west[3].payload_q[142]/SI, a kept net's pin on a register whose scan enable net, left open by
+    # the route step, it had routed anew. This call was added for that, but it analyses the same 4,440 pins of the
+    # distinct cell patterns as the router does, and whether it changes the stop is not known (runs/closure_6.rst).
     pin_access
     foreach net [$block getNets] { $net clearGuides }
     global_route -congestion_report_file $::env(ECO_REPORTS)/congestion_eco_reroute_$round.rpt
