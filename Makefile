@@ -93,7 +93,7 @@ top_eco_inputs := scripts/eco_route.tcl scripts/eco_clock.tcl scripts/flat_spef.
 	constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc
 top_eco_step = ($(call openroad,$(top),ECO_STEP=$(1) ECO_IN=$(call results,$(top))/$(2) \
 	ECO_OUT=$(call results,$(top))/$(3) ECO_SDC=$(4) ECO_SPEF=$(BUILD)/$(top)/eco_route.spef \
-	ECO_REPORTS=$(BUILD)/$(top) ECO_DRC=$(BUILD)/$(top)/eco_route_drc.rpt ECO_THREADS=$(TOP_ROUTE_CORES),$(CURDIR)/scripts/eco_route.tcl) \
+	ECO_REPORTS=$(BUILD)/$(top) ECO_DRC=$(BUILD)/$(top)/eco_route_drc.rpt ECO_LOG=$(BUILD)/$(top)/eco_route_$(1).log ECO_THREADS=$(TOP_ROUTE_CORES),$(CURDIR)/scripts/eco_route.tcl) \
 	> $(BUILD)/$(top)/eco_route_$(1).log 2>&1 || { tail -5 $(BUILD)/$(top)/eco_route_$(1).log; false; })
 top_eco = $(call top_eco_step,flatten,5_3_fillcell.odb,5_4_eco_flat.def,) && \
 	$(call top_eco_step,extract,5_4_eco_flat.def,5_4_eco_flat.odb,) && \

@@ -77,7 +77,12 @@ What stays open
 
 - The ECO stage has no routed result: the top's hold, slew, clock slew and port register skew misses of
   ``signoff/pending`` stand as the build of top_route_3 has them.
-- The DRT-1231 stop of the reroute is not fixed. Ways left: remove the wires of the named pin's net and of its
+- The DRT-1231 stop of the reroute is not fixed. The reroute step now takes the help's remedy itself: on DRT-1231
+  it reads the pin from its own log (``ECO_LOG``), adds the nets of the pin's cell and runs the round again, at
+  most twice. Its log reader was tried on a log line of the stop above (it found
+  ``u_rsp_xbar/g_west\[3\].payload_q\[142\]$_DFF_P_``) and on a file without one (it stopped with "no DRT-1231
+  pin"); the retry inside a detailed route has not run. Each retry costs the round again, about an hour and three
+  quarters to the point of the stop above. Other ways: remove the wires of the named pin's net and of its
   cell's other nets and route again (one more detailed route of about an hour and a half); reroute the nets of
   every cell on a net that is routed anew; or the fallback that the route step's design avoided, every wire
   removed and every net guided and routed in detail (the full top route took 2 h 49 min at 14 threads).

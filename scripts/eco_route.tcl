@@ -121,6 +121,21 @@ proc read_route_markers {report} {
   return $markers
 }
 
+# the cell of the last pin that the router's log names in a DRT-1231 stop
+proc access_stop_instance {log} {
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} { error "eco_route.tcl: no DRT-1231 pin in $log" }
+  set name [file dirname [lindex $pins end]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\[ [ \\] ]} $name]] }
+  if {$inst eq "NULL"} { error "eco_route.tcl: no instance $name of the DRT-1231 pin" }
+  return $inst
+}
+
 # signal and clock nets with two or more pins and no wire
 proc unrouted_nets {} {
   set opens {}
@@ -145,6 +160,7 @@ if {$step eq "reroute"} {
   source $::env(FASTROUTE_TCL)
   set reroute_halo 1.0
   set reroute_rounds 2
+  set access_stop_limit 2
   set dbu [$block getDbUnitsPerMicron]
   # cells by 5 um tile
   set tile [expr {5 * $dbu}]
@@ -160,6 +176,9 @@ if {$step eq "reroute"} {
   }
   set report $::env(ECO_DRC)
   set left -1
+  # nets added after a DRT-1231 stop, and the stops taken so far
+  set access_nets [dict create]
+  set access_stops 0
   for {set round 1} {$round <= $reroute_rounds} {incr round} {
     set markers [read_route_markers $report]
     set left [llength $markers]
@@ -213,6 +232,7 @@ if {$step eq "reroute"} {
     # its violation count does not show.
     set opens [unrouted_nets]
     foreach net $opens { dict set nets [$net getName] $net }
+    dict for {name net} $access_nets { dict set nets $name $net }
     set destroyed 0
     dict for {name net} $nets {
       if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { dict unset nets $name; continue }
@@ -244,7 +264,23 @@ if {$step eq "reroute"} {
     puts "eco_route.tcl: reroute round $round: guides kept for $guided nets"
     set report $::env(ECO_REPORTS)/eco_reroute_${round}_drc.rpt
     file delete $report
-    detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
+    # DRT-1231 (a pin without access point) stops the router; the remedy of the sign-off help for an ECO, the wires
+    # of that pin's net removed too and the route run again, is taken here for the pin's whole cell, up to
+    # access_stop_limit times. The pin is named only in the log (ECO_LOG), which the step reads back. The round is
+    # then run again from the same markers; its nets are without wires by then and so are taken again.
+    if {[catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]} {
+      if {![string match *DRT-1231* $message] || $access_stops >= $access_stop_limit} { error $message }
+      set inst [access_stop_instance $::env(ECO_LOG)]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set access_nets [$net getName] $net }
+      }
+      incr access_stops
+      puts "eco_route.tcl: reroute round $round stopped with DRT-1231 at [$inst getName]: its nets are added and the round runs again"
+      set report [expr {$round == 1 ? $::env(ECO_DRC) : "$::env(ECO_REPORTS)/eco_reroute_[expr {$round - 1}]_drc.rpt"}]
+      incr round -1
+      continue
+    }
     set left [llength [read_route_markers $report]]
   }
   puts "eco_route.tcl: reroute: $left violations left"
