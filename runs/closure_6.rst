@@ -67,8 +67,8 @@ of the open nets that this step routed anew. The step wrote no database.
 The reroute then computed the access points of every pin (``pin_access``, as the flow's global route stage does)
 ahead of its global route, on the reading that the router had analysed only the pins of the nets it was given.
 That reading was wrong: ``pin_access`` reported the same 4,440 pins (the pins of the 616 distinct cell patterns, not
-of the nets), and the second run's first pass ended with the same 56,242 violations. Whether it stops at the same
-pin could not be seen before this landing. The help's remedy for DRT-1231 after an ECO, to remove that pin's net's
+of the nets), and the second run repeated the first exactly: 56,242 and 3,063 violations after two passes, then
+the same DRT-1231 stop at the same pin in the third pass (1 h 54 min after its start). It wrote no database. The help's remedy for DRT-1231 after an ECO, to remove that pin's net's
 wires too and route again, needs the pin's name, which the router gives only in its log; the cause, why a kept
 net's pin loses its access in a later pass, was not found.
 
