@@ -82,39 +82,46 @@ eco = ($(call openroad,$(1),ECO_IN=$(2) ECO_SDC=$(call results,$(1))/5_route.sdc
 	ECO_SWAPS_IN=$(BUILD)/$(1)/eco_swaps.tsv ECO_OUT=$(call results,$(1))/5_route.odb,$(CURDIR)/flow/eco/slew_vt.tcl) \
 	>> $(BUILD)/$(1)/eco.log)
 
-# The top's ECO adds cells (scripts/eco_route.tcl): extraction, hold at the output ports in the shift mode, slew,
-# hold and clock fixes in the functional mode (with the route stage's constraints, which keep the clock tree
-# stage's exceptions between the core and the control clock: the flow's own file lacks them, and a session with
-# it read -254.6 ps of hold from the core clock into the control registers, by the mixed latencies of two
-# corners), and a route of every net, globally and in detail, at the route stage's thread count (an incremental
-# route of the touched nets stopped with DRT-1231). The Vt swaps of flow/eco are the partition's: on the top they
-# were chosen on the hierarchical database's timing, and sign-off's setup at SS on the build of run top_route_3
-# had +12.6 ps.
-top_eco_inputs := scripts/eco_route.tcl scripts/eco_clock.tcl scripts/flat_spef.tcl constraints/knoll_smem.shift.sdc \
-	constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc
+# The top's ECO swaps cells for twins of another threshold voltage (scripts/eco_top.tcl), so that the routing
+# stands: the layout flattened and extracted as sign-off reads it, the swaps for slew, setup and hold chosen on that
+# reading with the route stage's constraints, and applied to the routed database. Cells that need new wires are
+# added before detailed routing, in the hold stage.
+top_eco_inputs := scripts/eco_top.tcl scripts/flat_spef.tcl
 top_eco_step = ($(call openroad,$(top),ECO_STEP=$(1) ECO_IN=$(call results,$(top))/$(2) \
-	ECO_OUT=$(call results,$(top))/$(3) ECO_SDC=$(4) ECO_SPEF=$(BUILD)/$(top)/eco_route.spef \
-	ECO_REPORTS=$(BUILD)/$(top) ECO_DRC=$(BUILD)/$(top)/eco_route_drc.rpt ECO_THREADS=$(TOP_ROUTE_CORES),$(CURDIR)/scripts/eco_route.tcl) \
-	> $(BUILD)/$(top)/eco_route_$(1).log 2>&1 || { tail -5 $(BUILD)/$(top)/eco_route_$(1).log; false; })
-top_eco = $(call top_eco_step,flatten,5_3_fillcell.odb,5_4_eco_flat.def,) && \
-	$(call top_eco_step,extract,5_4_eco_flat.def,5_4_eco_flat.odb,) && \
-	$(call top_eco_step,shift,5_4_eco_flat.odb,5_4_eco_shift.odb,$(CURDIR)/constraints/$(top).shift.sdc) && \
-	$(call top_eco_step,func,5_4_eco_shift.odb,5_4_eco_func.odb,$(call results,$(top))/5_route.sdc) && \
-	$(call top_eco_step,route,5_4_eco_func.odb,5_route.odb,)
+	ECO_OUT=$(call results,$(top))/$(3) ECO_SDC=$(call results,$(top))/5_route.sdc \
+	ECO_SPEF=$(BUILD)/$(top)/eco_top.spef ECO_SWAPS=$(BUILD)/$(top)/eco_swaps.tsv,$(CURDIR)/scripts/eco_top.tcl) \
+	> $(BUILD)/$(top)/eco_top_$(1).log 2>&1 || { tail -5 $(BUILD)/$(top)/eco_top_$(1).log; false; })
+top_eco = $(call top_eco_step,flatten,5_3_fillcell.odb,5_4_eco_flat.def) && \
+	$(call top_eco_step,extract,5_4_eco_flat.def,5_4_eco_flat.odb) && \
+	$(call top_eco_step,swaps,5_4_eco_flat.odb,) && \
+	$(call top_eco_step,apply,5_3_fillcell.odb,5_route.odb)
 
-# Hold repair of the globally routed top (scripts/hold_repair.tcl): both corners with the flow's constraints,
-# then the fast and the slow corner alone for the control clock's paths, from the flow's result kept as 5_1_grt_flow.odb to the
-# 5_1_grt.odb that detailed routing reads; the slow corner is reported after.
-hold_inputs := scripts/hold_repair.tcl flow/knoll_smem/parasitics.tcl constraints/knoll_smem.flow.sdc \
-	constraints/knoll_smem.func.sdc
+# Clock fixes, slew and hold repair of the globally routed top (scripts/hold_repair.tcl): the clock fixes at the slow
+# corner, slew and hold repair with both corners and the flow's constraints, then the fast and the slow corner alone
+# for the control clock's paths, and the shift mode's output ports, from the flow's result kept as 5_1_grt_flow.odb
+# to the 5_1_grt.odb that detailed routing reads; the slow corner is reported after. Margins: hold 10 ps in the
+# functional sessions, as on the build of run top_route_3, where detailed routing then took up to 25 ps of it: on a
+# trial build 35 ps left 16,557 endpoints to repair and 15 ps 6,837, at about 25 endpoints a minute, so the ECO's
+# swaps take what routing takes; 25 ps at the ports in the shift mode; slew 40%, capacitance 30%.
+hold_inputs := scripts/hold_repair.tcl scripts/clock_fixes.tcl flow/knoll_smem/parasitics.tcl \
+	constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc constraints/knoll_smem.shift.sdc
 hold_step = ($(call openroad,$(1),HOLD_STEP=$(2) $(3) HOLD_REPORTS=$(BUILD)/$(1),\
-	$(CURDIR)/scripts/hold_repair.tcl) > $(BUILD)/$(1)/hold_$(2).log)
-hold = $(call hold_step,$(1),both,HOLD_IN=$(call results,$(1))/5_1_grt_flow.odb HOLD_SDC=$(call results,$(1))/5_1_grt.sdc \
-	HOLD_OUT=$(call results,$(1))/5_1_grt_both.odb) && \
-	$(call hold_step,$(1),fast,CORNERS=fast HOLD_IN=$(call results,$(1))/5_1_grt_both.odb \
-	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc HOLD_OUT=$(call results,$(1))/5_1_grt_fast.odb) && \
-	$(call hold_step,$(1),slow,CORNERS=slow HOLD_IN=$(call results,$(1))/5_1_grt_fast.odb \
-	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc HOLD_OUT=$(call results,$(1))/5_1_grt.odb) && \
+	$(CURDIR)/scripts/hold_repair.tcl) > $(BUILD)/$(1)/hold_$(2).log 2>&1 || { tail -5 $(BUILD)/$(1)/hold_$(2).log; false; })
+hold_results = $(call results,$(1))/5_1_grt_$(2).odb
+hold = $(call hold_step,$(1),clock,CORNERS=slow HOLD_IN=$(call results,$(1))/5_1_grt_flow.odb \
+	HOLD_SDC=$(call results,$(1))/5_1_grt.sdc HOLD_OUT=$(call hold_results,$(1),clock)) && \
+	$(call hold_step,$(1),both,HOLD_IN=$(call hold_results,$(1),clock) HOLD_SDC=$(call results,$(1))/5_1_grt.sdc \
+	HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=10 HOLD_SLEW_MARGIN=40 HOLD_CAP_MARGIN=30 \
+	HOLD_OUT=$(call hold_results,$(1),both)) && \
+	$(call hold_step,$(1),fast,CORNERS=fast HOLD_IN=$(call hold_results,$(1),both) \
+	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=8 \
+	HOLD_OUT=$(call hold_results,$(1),fast)) && \
+	$(call hold_step,$(1),slow,CORNERS=slow HOLD_IN=$(call hold_results,$(1),fast) \
+	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=8 \
+	HOLD_OUT=$(call hold_results,$(1),slow)) && \
+	$(call hold_step,$(1),shift,HOLD_IN=$(call hold_results,$(1),slow) \
+	HOLD_SDC=$(CURDIR)/constraints/$(1).shift.sdc HOLD_MARGIN=25 HOLD_BUFFER_PERCENT=8 \
+	HOLD_OUT=$(call results,$(1))/5_1_grt.odb) && \
 	$(call hold_step,$(1),report,CORNERS=slow HOLD_IN=$(call results,$(1))/5_1_grt.odb \
 	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc)
 

@@ -30,6 +30,14 @@ proc on_site {value grid} {
   return [expr {int(round(double($value) / $grid)) * $grid}]
 }
 
+# Each root gate drives its partition's clock pin as an ICGx3. As synthesized (ICGx1), the gates gave a clock slew
+# of about 100 ps at TT at the partition pins on the routed top of run top_route_3 (limit 60 ps); the ECO of run
+# top_eco_2 sized them on extracted wires to the smallest gate under 55 ps at the slow corner, ICGx3, and that
+# build's sign-off read clock slew over the limit on one pin only. They are sized here, before the tree is built,
+# so that the trunk is balanced with the gates that the partitions are clocked through.
+set root_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+if {$root_gate_master eq "NULL"} { error "root_gates.tcl: no cell ICGx3_ASAP7_75t_R" }
+
 # Each root gate is set beside its partition's clock pin, with the register of its enable next to it, so that the
 # gated branch starts at the pin and the gating check stays short. The placer leaves them up to 45 um away.
 foreach partition [$block getInsts] {
@@ -40,6 +48,7 @@ foreach partition [$block getInsts] {
     error "root_gates.tcl: the clock of [$partition getName] does not come from a clock gate"
   }
   set enable_chain [register_chain [[$gate findITerm ENA] getNet]]
+  $gate swapMaster $root_gate_master
 
   # just outside the pin edge, on the spine side
   set pin_box [$clock_pin getBBox]

@@ -1,9 +1,14 @@
-# Clock fixes of the ECO's functional session (scripts/eco_route.tcl), on extracted parasitics at the slow corner.
-# Sign-off of the build of run top_route_3 failed its clock check on three counts, fixed here in this order:
+# Clock fixes of the hold stage's clock session (scripts/hold_repair.tcl, HOLD_STEP=clock), on global-route
+# parasitics at the slow corner, ahead of the hold repair and of detailed routing. The ECO of run top_eco_2 made
+# these fixes on the routed and extracted top, and sign-off then read clock slew over the limit on one pin and port
+# register skew of 63.7 ps (from 21 pins and 75.0 ps on the build of run top_route_3); but the new cells needed a
+# route of every net, which undid the hold and slew repairs that rest on wires. Here the detailed route that
+# follows routes them with every other net. Sign-off of the build of run top_route_3 failed its clock check on
+# three counts, fixed here in this order:
 #
-# 1. Clock slew at the partitions' clock pins: each is driven by its root gate, an ICGx1, at about 100 ps at TT
-#    (limit 60). The root gates get the smallest stronger ICG that brings the slew at the slow corner under
-#    root_slew_ps; all eight take the same cell, so that the partitions stay balanced.
+# 1. Clock slew at the partitions' clock pins: each is driven by its root gate (ICGx3 from the placement stage,
+#    flow/knoll_smem/root_gates.tcl). If the slew at the slow corner is not under root_slew_ps, all eight gates
+#    take the next stronger ICG, so that the partitions stay balanced.
 # 2. Clock slew at single registers of a leaf net (205 ps at the slow corner at u_port_out_lcl0/write_ptr_q[1] and
 #    u_rsp_xbar/west_valid[0], the far sinks of clknet_leaf_14_clk_regs, and 75 to 97 ps at registers of the
 #    request crossbar's gated bus trees): such a register moves to the nearest other leaf of its tree. The bound
@@ -11,24 +16,37 @@
 # 3. Port register skew (75.0 ps at SS against 62.5 ps): a port register late by more than skew_fix_ps that
 #    hangs on a leaf-split buffer of clock_leaves.tcl, a stage that no other port register has, moves to the
 #    nearest leaf of the registers' tree; one early by more than skew_fix_ps gets a clock buffer of its own. The
-#    margin to the limit covers the difference between this session's arrivals and sign-off's.
-set eco_block [ord::get_db_block]
+#    margin to the limit covers the difference between global-route arrivals and sign-off's.
+#
+# The session that sources this defines rewire {iterm net}, which moves a pin to another net.
+set fix_block [ord::get_db_block]
 set root_slew_ps 55.0
 set leaf_slew_ps 68.0
 set skew_fix_ps 40.0
 
 # a register's clock pin, found by its Liberty name: the database is flat, and a name that holds a '/' would be
 # taken as a path of instances
-proc eco_clock_pin {cell} {
+proc fix_clock_pin {cell} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq "CLK"} { return $pin }
   }
-  error "eco_clock.tcl: no CLK pin on [get_full_name $cell]"
+  error "clock_fixes.tcl: no CLK pin on [get_full_name $cell]"
 }
 
 # 1. root gates
-set root_gates [get_cells -quiet {u_clk_rst.g_bank*.u_root_gate.u_icg}]
-if {[llength $root_gates] != 8} { error "eco_clock.tcl: [llength $root_gates] root gates found, 8 expected" }
+# the gate that drives each partition's clock pin
+set root_gates {}
+foreach partition [get_cells -filter "ref_name == smem_bank" *] {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $partition]/clk]] \
+    -filter "direction == output"]
+  if {[llength $driver] != 1} { error "clock_fixes.tcl: no single driver of [get_full_name $partition]/clk" }
+  set gate [get_cells -of_objects $driver]
+  if {![string match ICG* [get_property $gate ref_name]]} {
+    error "clock_fixes.tcl: [get_full_name $partition]/clk is driven by [get_full_name $gate], not a clock gate"
+  }
+  lappend root_gates $gate
+}
+if {[llength $root_gates] != 8} { error "clock_fixes.tcl: [llength $root_gates] root gates found, 8 expected" }
 proc root_slew {} {
   set worst 0.0
   foreach gate $::root_gates {
@@ -38,15 +56,18 @@ proc root_slew {} {
   }
   return $worst
 }
-puts [format "eco_clock.tcl: root gates [get_property [lindex $root_gates 0] ref_name], worst slew %.1f ps" [root_slew]]
-foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
+puts [format "clock_fixes.tcl: root gates [get_property [lindex $root_gates 0] ref_name], worst slew %.1f ps" [root_slew]]
+# only sizes stronger than the present one
+set present [regsub {_ASAP7_75t_.*$} [get_property [lindex $root_gates 0] ref_name] ""]
+set sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+foreach size [lrange $sizes [expr {[lsearch -exact $sizes $present] + 1}] end] {
   if {[root_slew] < $root_slew_ps} break
   set master [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
-  if {$master eq "NULL"} { error "eco_clock.tcl: no ${size}_ASAP7_75t_R" }
+  if {$master eq "NULL"} { error "clock_fixes.tcl: no ${size}_ASAP7_75t_R" }
   foreach gate $root_gates { [sta::sta_to_db_inst $gate] swapMaster $master }
-  puts [format "eco_clock.tcl: root gates $size, worst slew %.1f ps" [root_slew]]
+  puts [format "clock_fixes.tcl: root gates $size, worst slew %.1f ps" [root_slew]]
 }
-if {[root_slew] >= $root_slew_ps} { error "eco_clock.tcl: root gate slew [root_slew] ps with the strongest gate" }
+if {[root_slew] >= $root_slew_ps} { error "clock_fixes.tcl: root gate slew [root_slew] ps with the strongest gate" }
 
 # The tree builder names a tree's nets clknet_<level>_<index>_<root>: the leaves of one tree share <root> (clk_regs
 # for the registers' tree, the gate's output net for a gated one).
@@ -59,7 +80,7 @@ proc tree_root {net_name} {
 
 # leaf nets of each tree: nets that drive a register's clock pin, with their driver
 set leaves [dict create]
-foreach net [$eco_block getNets] {
+foreach net [$fix_block getNets] {
   set root [tree_root [$net getName]]
   if {$root eq ""} continue
   set driver ""
@@ -70,7 +91,7 @@ foreach net [$eco_block getNets] {
   }
   if {$driver ne "" && $registers} { dict lappend leaves $root [list $net $driver] }
 }
-if {![dict exists $leaves clk_regs]} { error "eco_clock.tcl: no leaves of the registers' tree clk_regs" }
+if {![dict exists $leaves clk_regs]} { error "clock_fixes.tcl: no leaves of the registers' tree clk_regs" }
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -105,13 +126,13 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered
   set net [[$inst findITerm CLK] getNet]
   set root [tree_root [$net getName]]
   if {$root eq "" || [llength [dict get $leaves $root]] < 2} {
-    puts [format "eco_clock.tcl: %s at %.1f ps on %s, no other leaf of its tree, left" [get_full_name $pin] \
+    puts [format "clock_fixes.tcl: %s at %.1f ps on %s, no other leaf of its tree, left" [get_full_name $pin] \
       $slew [$net getName]]
     continue
   }
   lassign [nearest_leaf $inst $root] leaf distance
   rewire [$inst findITerm CLK] $leaf
-  puts [format "eco_clock.tcl: %s at %.1f ps moved from %s to %s (%.1f um)" [get_full_name $pin] $slew \
+  puts [format "clock_fixes.tcl: %s at %.1f ps moved from %s to %s (%.1f um)" [get_full_name $pin] $slew \
     [$net getName] [$leaf getName] $distance]
 }
 
@@ -151,7 +172,7 @@ proc port_skew {cells} {
   set latencies [dict create]
   set sum 0.0
   dict for {name cell} $cells {
-    set latency [get_property [eco_clock_pin $cell] arrival_max_rise]
+    set latency [get_property [fix_clock_pin $cell] arrival_max_rise]
     dict set latencies $name $latency
     set sum [expr {$sum + $latency}]
   }
@@ -159,15 +180,15 @@ proc port_skew {cells} {
 }
 
 set port_cells [port_registers]
-if {![dict size $port_cells]} { error "eco_clock.tcl: no port registers" }
+if {![dict size $port_cells]} { error "clock_fixes.tcl: no port registers" }
 lassign [port_skew $port_cells] mean latencies
-puts [format "eco_clock.tcl: %d port registers, mean clock arrival %.1f ps" [dict size $port_cells] $mean]
+puts [format "clock_fixes.tcl: %d port registers, mean clock arrival %.1f ps" [dict size $port_cells] $mean]
 proc farthest {mean latencies label} {
   set spread [lmap {name latency} $latencies {list $name [expr {$latency - $mean}]}]
   foreach item [lrange [lsort -real -decreasing -command {apply {{a b} {
     expr {abs([lindex $a 1]) < abs([lindex $b 1]) ? -1 : abs([lindex $a 1]) > abs([lindex $b 1]) ? 1 : 0}
   }}} $spread] 0 9] {
-    puts [format "eco_clock.tcl: %s %-60s %+7.1f ps" $label [lindex $item 0] [lindex $item 1]]
+    puts [format "clock_fixes.tcl: %s %-60s %+7.1f ps" $label [lindex $item 0] [lindex $item 1]]
   }
 }
 farthest $mean $latencies before
@@ -181,7 +202,7 @@ dict for {name latency} $latencies {
   set net [$iterm getNet]
   if {$offset > 0} {
     if {![string match clock_leaf_*_net [$net getName]]} {
-      puts [format "eco_clock.tcl: %s late by %.1f ps on %s, not behind a leaf split, left" $name $offset [$net getName]]
+      puts [format "clock_fixes.tcl: %s late by %.1f ps on %s, not behind a leaf split, left" $name $offset [$net getName]]
       continue
     }
     # the split buffer's own leaf names the tree, so that a register behind a clock gate stays behind it
@@ -190,31 +211,34 @@ dict for {name latency} $latencies {
       if {[$split_iterm isOutputSignal]} { set root [tree_root [[[[$split_iterm getInst] findITerm A] getNet] getName]] }
     }
     if {$root eq "" || ![dict exists $leaves $root]} {
-      puts [format "eco_clock.tcl: %s late by %.1f ps behind %s, whose leaf is not known, left" $name $offset \
+      puts [format "clock_fixes.tcl: %s late by %.1f ps behind %s, whose leaf is not known, left" $name $offset \
         [$net getName]]
       continue
     }
     lassign [nearest_leaf $inst $root] leaf distance
     rewire $iterm $leaf
-    puts [format "eco_clock.tcl: %s late by %.1f ps, moved from %s to %s (%.1f um)" $name $offset [$net getName] \
+    puts [format "clock_fixes.tcl: %s late by %.1f ps, moved from %s to %s (%.1f um)" $name $offset [$net getName] \
       [$leaf getName] $distance]
   } else {
-    set buffer [odb::dbInst_create $eco_block $buffer_master eco_clock_delay_$added_clock_buffers]
+    set buffer [odb::dbInst_create $fix_block $buffer_master clock_fix_delay_$added_clock_buffers]
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $eco_block eco_clock_delay_${added_clock_buffers}_net]
+    set buffer_net [odb::dbNet_create $fix_block clock_fix_delay_${added_clock_buffers}_net]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffer_net
     rewire $iterm $buffer_net
     incr added_clock_buffers
-    puts [format "eco_clock.tcl: %s early by %.1f ps, clock buffer %s added" $name [expr {-$offset}] [$buffer getName]]
+    puts [format "clock_fixes.tcl: %s early by %.1f ps, clock buffer %s added" $name [expr {-$offset}] [$buffer getName]]
   }
 }
-lassign [port_skew $port_cells] mean latencies
-set worst 0.0
-dict for {name latency} $latencies { set worst [expr {max($worst, abs($latency - $mean))}] }
-puts [format "eco_clock.tcl: after the fixes (new wires estimated), port register skew %.1f ps from the mean %.1f ps" \
-  $worst $mean]
-farthest $mean $latencies after
+# the port registers' skew from their mean, and the farthest of them
+proc report_port_skew {label} {
+  lassign [port_skew $::port_cells] mean latencies
+  set worst 0.0
+  dict for {name latency} $latencies { set worst [expr {max($worst, abs($latency - $mean))}] }
+  puts [format "clock_fixes.tcl: %s: port register skew %.1f ps from the mean %.1f ps" $label $worst $mean]
+  farthest $mean $latencies $label
+}
+report_port_skew "after the fixes, new wires estimated"

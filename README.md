@@ -67,7 +67,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | Command | What it does |
 |---|---|
 | `make check` | The test command of CI (`.ci/run` calls it): reference-model self-test, four-state power-on check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff run --early` on the placed partition and the synthesized top |
-| `make bank-final`, `make top-final` | A level from synthesis to GDS (stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`); a stage is redone only when the content of its inputs changes. Run one `make` at a time on a level's stages. The top has a `-hold` stage after global route; its `-eco` stage adds cells on the flattened routed layout (`scripts/eco_route.tcl`), the partition's swaps cells to SLVT (`flow/eco/slew_vt.tcl`) |
+| `make bank-final`, `make top-final` | A level from synthesis to GDS (stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`); a stage is redone only when the content of its inputs changes. Run one `make` at a time on a level's stages. The top has a `-hold` stage after global route, which makes every repair that needs new cells before detailed routing (`scripts/hold_repair.tcl`: the clock fixes of `scripts/clock_fixes.tcl`, slew, hold in both modes); its `-eco` stage swaps cells for twins of another threshold voltage, chosen on the flattened and extracted routed layout (`scripts/eco_top.tcl`), so that the routing stands; the partition's swaps cells to SLVT (`flow/eco/slew_vt.tcl`) |
 | `make bank-abstract`, `make bank-views` | The partition's LEF and Liberty views, one corner per session, written without the port driver: for the top's flow from the stage that `BANK_VIEWS` names (`final`, the routed partition, by default; `cts` or `place` to start the top early), and from the routed partition (in `final/`) for sign-off, flat timing and the top's GDS |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (clock report, scan shift simulation, flat timing, size figures) |
 | `make abstract-match`, `make abstract-match-bad` | The top's layout against the routed partition's abstract, and the same check on a spoiled abstract, which it must reject |
