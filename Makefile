@@ -98,8 +98,9 @@ top_eco = $(call top_eco_step,flatten,5_3_fillcell.odb,5_4_eco_flat.def) && \
 
 # Clock fixes, slew and hold repair of the globally routed top (scripts/hold_repair.tcl): the clock fixes at the slow
 # corner, slew and hold repair with both corners and the flow's constraints, then the fast and the slow corner alone
-# for the control clock's paths, and the shift mode's output ports, from the flow's result kept as 5_1_grt_flow.odb
-# to the 5_1_grt.odb that detailed routing reads; the slow corner is reported after. Margins: hold 10 ps in the
+# for the control clock's paths, the shift mode's output ports, and setup repair of what the buffers slowed, from
+# the flow's result kept as 5_1_grt_flow.odb to the 5_1_grt.odb that detailed routing reads; the slow corner is
+# reported after. Margins: hold 10 ps in the
 # functional sessions, as on the build of run top_route_3, where detailed routing then took up to 25 ps of it: on a
 # trial build 35 ps left 16,557 endpoints to repair and 15 ps 6,837, at about 25 endpoints a minute, so the ECO's
 # swaps take what routing takes; 25 ps at the ports in the shift mode; slew 40%, capacitance 30%.
@@ -121,6 +122,8 @@ hold = $(call hold_step,$(1),clock,CORNERS=slow HOLD_IN=$(call results,$(1))/5_1
 	HOLD_OUT=$(call hold_results,$(1),slow)) && \
 	$(call hold_step,$(1),shift,HOLD_IN=$(call hold_results,$(1),slow) \
 	HOLD_SDC=$(CURDIR)/constraints/$(1).shift.sdc HOLD_MARGIN=25 HOLD_BUFFER_PERCENT=8 \
+	HOLD_OUT=$(call hold_results,$(1),shift)) && \
+	$(call hold_step,$(1),setup,HOLD_IN=$(call hold_results,$(1),shift) HOLD_SDC=$(call results,$(1))/5_1_grt.sdc \
 	HOLD_OUT=$(call results,$(1))/5_1_grt.odb) && \
 	$(call hold_step,$(1),report,CORNERS=slow HOLD_IN=$(call results,$(1))/5_1_grt.odb \
 	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc)

@@ -26,6 +26,11 @@
 # read 24 AXI outputs short of hold by up to 12.5 ps. Only hold at the ports is repaired, since this mode does not
 # weigh a buffer against functional setup.
 #
+# setup: both corners with the flow's constraints, setup repair of the paths that the earlier sessions' buffers
+# slowed. On the build of run top_route_4 the both session's slew repair put buffers on the request crossbar's
+# bus-gate enables (load_slew34172 on u_port_in_lcl2.read_ptr_q to u_req_xbar/g_bus[0].u_gate.u_icg/ENA), and setup
+# went from +0.25 to -60.3 ps at the slow corner, a check that repair_design does not weigh.
+#
 # report: the corner that CORNERS names, reported only.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,7 +39,7 @@ set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set step $::env(HOLD_STEP)
-if {$step ni {clock both fast slow shift report}} { error "hold_repair.tcl: unknown step $step" }
+if {$step ni {clock both fast slow shift setup report}} { error "hold_repair.tcl: unknown step $step" }
 if {$step eq "shift"} {
   # With scan_en held at 1, OpenSTA passes no clock edge through a clock gate whose test enable is 1, and leaves
   # the control clock's registers untimed; with scan_en free the gates pass the clock, as in sign-off.
@@ -86,6 +91,8 @@ if {$step eq "clock"} {
     $iterm connect $net
   }
   source [file join [file dirname [file normalize [info script]]] clock_fixes.tcl]
+} elseif {$step eq "setup"} {
+  repair_timing -setup -repair_tns 100 -verbose
 } else {
   if {$step eq "both"} {
     repair_design -slew_margin $::env(HOLD_SLEW_MARGIN) -cap_margin $::env(HOLD_CAP_MARGIN)
