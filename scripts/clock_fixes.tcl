@@ -9,6 +9,7 @@
 # 1. Clock slew at the partitions' clock pins: each is driven by its root gate (ICGx3 from the placement stage,
 #    flow/knoll_smem/root_gates.tcl). If the slew at the slow corner is not under root_slew_ps, all eight gates
 #    take the next stronger ICG, so that the partitions stay balanced.
+# 1a. Feeds of the leaf splits of clock_leaves.tcl (below).
 # 2. Clock slew at single registers of a leaf net (205 ps at the slow corner at u_port_out_lcl0/write_ptr_q[1] and
 #    u_rsp_xbar/west_valid[0], the far sinks of clknet_leaf_14_clk_regs, and 75 to 97 ps at registers of the
 #    request crossbar's gated bus trees): such a register moves to the nearest other leaf of its tree. The bound
@@ -117,6 +118,53 @@ proc nearest_leaf {inst root} {
   return [list $best [expr {$best_distance / 1000.0}]]
 }
 
+# a clock buffer named name at (x, y) fed from input_net; its output net, named name_net
+proc clock_buffer {master name x y input_net} {
+  set buffer [odb::dbInst_create $::fix_block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::fix_block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Feeds of the leaf splits. clock_leaves.tcl hangs each split buffer on its leaf net, 55 to 147 um from the leaf's
+# driver. The global router lays a net that reaches a register's clock pin on the signal layers, and on the build
+# of run top_route_4 it took clknet_4_2_0_u_req_xbar/g_bus[0].u_gate.gclk from its driver at (134, 168) um down to
+# y = 90 um and back on M2 and M3 to clock_leaf_30 at (212, 155) um: 442 ps of slew at that buffer's input at the
+# slow corner, and 147 ps of wire delay to the registers behind it. A split buffer more than feed_reach um from its
+# leaf's driver, or whose input slew is over leaf_slew_ps, gets a feed buffer beside that driver, so that the long
+# wire joins two buffers only and is laid on the clock layers (M6, M7) with the tree above the leaves. On a trial
+# build, feeds chosen by slew alone took the worst split input from 338.8 to 76.0 ps, and raised another split of a
+# fed leaf from under the bound to 89.7 ps, hence the distance.
+set feed_reach 50.0
+set feed_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+if {$feed_master eq "NULL"} { error "clock_fixes.tcl: no cell BUFx24_ASAP7_75t_SL" }
+set feeds 0
+foreach inst [$fix_block getInsts] {
+  if {![string match clock_leaf_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
+  set leaf_net [$input getNet]
+  set driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "clock_fixes.tcl: no driver of [$leaf_net getName]" }
+  lassign [$inst getLocation] split_x split_y
+  lassign [$driver getLocation] driver_x driver_y
+  set reach [expr {(abs($split_x - $driver_x) + abs($split_y - $driver_y)) / double([$fix_block getDbUnitsPerMicron])}]
+  if {$slew < $leaf_slew_ps && $reach <= $feed_reach} continue
+  rewire $input [clock_buffer $feed_master clock_feed_$feeds [expr {$driver_x + [[$driver getMaster] getWidth]}] \
+    $driver_y $leaf_net]
+  puts [format "clock_fixes.tcl: %s/A at %.1f ps and %.1f um on %s, fed by clock_feed_%d beside %s" [$inst getName] \
+    $slew $reach [$leaf_net getName] $feeds [$driver getName]]
+  incr feeds
+}
+puts "clock_fixes.tcl: $feeds leaf splits fed over a wire between buffers"
+
 # 2. registers with a high clock slew on a leaf of a tree with other leaves
 foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock == 1"] {
   set slew [get_property $pin slew_max_rise]
@@ -208,7 +256,15 @@ dict for {name latency} $latencies {
     # the split buffer's own leaf names the tree, so that a register behind a clock gate stays behind it
     set root ""
     foreach split_iterm [$net getITerms] {
-      if {[$split_iterm isOutputSignal]} { set root [tree_root [[[[$split_iterm getInst] findITerm A] getNet] getName]] }
+      if {![$split_iterm isOutputSignal]} continue
+      set source [[[$split_iterm getInst] findITerm A] getNet]
+      # a fed split: the leaf is the feed's input
+      if {[string match clock_feed_*_net [$source getName]]} {
+        foreach feed_iterm [$source getITerms] {
+          if {[$feed_iterm isOutputSignal]} { set source [[[$feed_iterm getInst] findITerm A] getNet] }
+        }
+      }
+      set root [tree_root [$source getName]]
     }
     if {$root eq "" || ![dict exists $leaves $root]} {
       puts [format "clock_fixes.tcl: %s late by %.1f ps behind %s, whose leaf is not known, left" $name $offset \
@@ -220,17 +276,11 @@ dict for {name latency} $latencies {
     puts [format "clock_fixes.tcl: %s late by %.1f ps, moved from %s to %s (%.1f um)" $name $offset [$net getName] \
       [$leaf getName] $distance]
   } else {
-    set buffer [odb::dbInst_create $fix_block $buffer_master clock_fix_delay_$added_clock_buffers]
     lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $fix_block clock_fix_delay_${added_clock_buffers}_net]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    rewire $iterm $buffer_net
+    rewire $iterm [clock_buffer $buffer_master clock_fix_delay_$added_clock_buffers $x $y $net]
+    puts [format "clock_fixes.tcl: %s early by %.1f ps, clock buffer clock_fix_delay_%d added" $name [expr {-$offset}] \
+      $added_clock_buffers]
     incr added_clock_buffers
-    puts [format "clock_fixes.tcl: %s early by %.1f ps, clock buffer %s added" $name [expr {-$offset}] [$buffer getName]]
   }
 }
 # the port registers' skew from their mean, and the farthest of them
