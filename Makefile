@@ -103,7 +103,11 @@ top_eco = $(call top_eco_step,flatten,5_3_fillcell.odb,5_4_eco_flat.def) && \
 # reported after. Margins: hold 10 ps in the
 # functional sessions, as on the build of run top_route_3, where detailed routing then took up to 25 ps of it: on a
 # trial build 35 ps left 16,557 endpoints to repair and 15 ps 6,837, at about 25 endpoints a minute, so the ECO's
-# swaps take what routing takes; 25 ps at the ports in the shift mode; slew 40%, capacitance 30%.
+# swaps take what routing takes; 25 ps more (35 ps) at the registers of hold_extra_regs, whose paths lost about
+# 30 ps from global route to the routed layout on the build of run top_route_4 (scripts/hold_repair.tcl); 20 ps
+# for the control clock's paths at FF, where flat timing read 0.5 ps short into the partitions on that build;
+# 25 ps at the ports in the shift mode; slew 40%, capacitance 30%.
+hold_extra_regs := u_port_out_rmt/* u_err_collect.* u_clk_rst.*
 hold_inputs := scripts/hold_repair.tcl scripts/clock_fixes.tcl flow/knoll_smem/parasitics.tcl \
 	constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc constraints/knoll_smem.shift.sdc
 hold_step = ($(call openroad,$(1),HOLD_STEP=$(2) $(3) HOLD_REPORTS=$(BUILD)/$(1),\
@@ -113,9 +117,10 @@ hold = $(call hold_step,$(1),clock,CORNERS=slow HOLD_IN=$(call results,$(1))/5_1
 	HOLD_SDC=$(call results,$(1))/5_1_grt.sdc HOLD_OUT=$(call hold_results,$(1),clock)) && \
 	$(call hold_step,$(1),both,HOLD_IN=$(call hold_results,$(1),clock) HOLD_SDC=$(call results,$(1))/5_1_grt.sdc \
 	HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=10 HOLD_SLEW_MARGIN=40 HOLD_CAP_MARGIN=30 \
+	HOLD_EXTRA_REGS='$(hold_extra_regs)' HOLD_EXTRA_MARGIN=25 \
 	HOLD_OUT=$(call hold_results,$(1),both)) && \
 	$(call hold_step,$(1),fast,CORNERS=fast HOLD_IN=$(call hold_results,$(1),both) \
-	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=8 \
+	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=8 \
 	HOLD_OUT=$(call hold_results,$(1),fast)) && \
 	$(call hold_step,$(1),slow,CORNERS=slow HOLD_IN=$(call hold_results,$(1),fast) \
 	HOLD_SDC=$(CURDIR)/constraints/$(1).flow.sdc HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=8 \

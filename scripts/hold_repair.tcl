@@ -78,6 +78,34 @@ proc hold_summary {label} {
 if {$step in {fast slow}} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
+# Extra hold margin at the capture registers that HOLD_EXTRA_REGS names (glob patterns of register names), raised
+# by HOLD_EXTRA_MARGIN ps through the hold uncertainty of their clock pins. On the build of run top_route_4 the hold
+# stage left u_rsp_xbar/g_west[3].payload_q[65] to u_port_out_rmt/g_store[2].payload_q[65] at +11.4 ps on
+# global-route parasitics at FF, with the launch clock at 416.4 ps and the capture clock at 502.9 ps; on the
+# routed, extracted layout the launch clock came at 386.6 ps and the capture clock at 496.8 ps, since the launch
+# branch runs through more wire (long-wire repeaters) than the capture branch and the routed wire was faster than
+# the estimate, and sign-off read -10.8 ps on 157 endpoints, 154 of them into u_port_out_rmt. Flat timing read
+# the paths out of the partitions into u_err_collect and u_clk_rst 4 to 16 ps worse than the partitions' timing
+# views (runs/closure_7.rst).
+set extra_pins {}
+if {$step eq "both" && [info exists ::env(HOLD_EXTRA_REGS)] && $::env(HOLD_EXTRA_REGS) ne ""} {
+  set sdc_file [open $::env(HOLD_SDC)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) (?:core_clk|\[get_clocks \{?core_clk\}?\])$} $sdc_text -> base]} {
+    error "hold_repair.tcl: no hold uncertainty of core_clk in $::env(HOLD_SDC)"
+  }
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    foreach pattern $::env(HOLD_EXTRA_REGS) {
+      if {[string match $pattern $name]} { lappend extra_pins $pin; break }
+    }
+  }
+  if {[llength $extra_pins] == 0} { error "hold_repair.tcl: HOLD_EXTRA_REGS names no register" }
+  set_clock_uncertainty -hold [expr {$base + $::env(HOLD_EXTRA_MARGIN)}] $extra_pins
+  puts [format "hold_repair.tcl: hold uncertainty %.1f ps at %d register clock pins (%s)" \
+    [expr {$base + $::env(HOLD_EXTRA_MARGIN)}] [llength $extra_pins] $::env(HOLD_EXTRA_REGS)]
+}
 hold_summary "before repair, $step, corners $::env(CORNERS)"
 if {$step eq "report"} { exit }
 
@@ -92,7 +120,9 @@ if {$step eq "clock"} {
   }
   source [file join [file dirname [file normalize [info script]]] clock_fixes.tcl]
 } elseif {$step eq "setup"} {
-  repair_timing -setup -repair_tns 100 -verbose
+  # No buffer removal: on the build of run top_route_4 this session's repair removed the repeater of net _2937_
+  # (u_err_collect, 182 um from _5330_ to _5331_), and sign-off read 382 ps of slew at _5331_/A, over the limit.
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 } else {
   if {$step eq "both"} {
     repair_design -slew_margin $::env(HOLD_SLEW_MARGIN) -cap_margin $::env(HOLD_CAP_MARGIN)
