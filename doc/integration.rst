@@ -11,12 +11,15 @@ specified in the Knoll-SMEM interface, and the structure behind it in the
 Knoll-SMEM specification.
 
 The block is not signed off. Unless a row names another run, figures come
-from the build of run top_route_2 (the top built with the flow of commit
-c8d4a66 on the partition of run bank_route_2) and from its whole sign-off run.
-The top's flow of commit f88a379 answers the misses of that build (see Open
-items) with a new power grid, clock trunk, clock leaves, column register
-placement, hold repair and flow constraints. Rows marked pending are given by
-the rebuild with that flow and its sign-off run.
+from the build of run top_route_4 (the top built from the inputs of commit
+9ede761 against the routed partition) and from its whole sign-off run, which
+ended in SIGNOFF FAIL with 26 checks passing. Partition figures come from run
+bank_route_4, whose sign-off passes, as does that of its rebuild at commit
+6289fb9. The committed flow differs from the build of run top_route_4 in its
+hold stage: feed buffers for the clock leaf splits (commit d5756e9), and
+larger hold margins with no buffer removal in the setup session (commit
+d2a7680), which answer the two misses of that build (see Open items). No build
+with that flow has been signed off yet.
 
 
 Outline and layers
@@ -79,10 +82,12 @@ The process and thermal monitor goes into a 25 x 25 µm keep-out in the east
 part of the spine, at x 689.302 to 714.302 µm and y 128.44 to 153.44 µm. The
 keep-out is placed halfway between the last partition pin of column 3 (x
 680.328 µm) and the core's east edge, where no bus runs, and is centred on
-the core's height. The floorplan of the rebuild gives the same position.
+the core's height. The keep-out script places it by these rules on every
+build.
 
 The block has no cell, row or tap inside the keep-out and no wire of its own
-on M1 to M7 there (final DEF of the build of run top_route_2). The M8 and M9
+on M1 to M7 there. This was read on the final DEF of the build of run
+top_route_2 and has not been read again on a later build. The M8 and M9
 supply straps cross it. The monitor's cells and its own wiring on M1 to M7
 may use the whole keep-out, and its supply can be taken from the straps
 above. Note that the abstract does not show the keep-out, because it
@@ -123,9 +128,9 @@ M9     vertical     VDD and VSS in turn every 3.125 µm, 1.6 µm wide and 1.5 µ
                     over the whole die
 M8     horizontal   Same as M9
 M7     vertical     Across the core, 0.544 µm wide, one of each net every 10.8 µm from
-                    2.7 µm east of the core edge (commit f88a379), one every 21.6 µm
-                    in the build of run top_route_2. They pick up the rails of the
-                    spine through stacks of vias from M2.
+                    2.7 µm east of the core edge (one every 21.6 µm up to the build of
+                    run top_route_2). They pick up the rails of the spine through
+                    stacks of vias from M2.
 M6     horizontal   Over the partitions, one of each net every 10.8 µm, and one VDD and
                     VSS pair across the middle of each partition
 M5     vertical     The partition's own straps, which form its supply pins
@@ -138,18 +143,29 @@ IR drop
 -------
 
 The limit is 3% per rail at 1.25 times full load, which is 2.4% at full load.
-The drops of the two levels add, so the top has 2.1% (14.7 mV at 0.70 V) and
-the partition 0.3% (2.1 mV). Every figure rests on the specification's SRAM
-powers and is an estimate.
+The drops of the two levels add, so sign-off holds the top to 2.1% (14.7 mV at
+0.70 V) and the partition to 0.3% (2.1 mV) at full load. The project's own
+check (``make ir-125``) holds the sum of both levels at 1.25 times full load
+to the 3% itself, by the method of the Knoll-SMEM specification, IR drop.
+Every figure rests on the specification's SRAM powers (each SRAM enabled,
+13.0 mW a partition) and is an estimate.
 
-==============  ==========  ==============================================  ===========================
-Level           Share       Static drop at full load                        Run
-==============  ==========  ==============================================  ===========================
-``smem_bank``   0.3%        VDD 0.213%, VSS 0.189%                          sign-off, bank_route_4
-``knoll_smem``  2.1%        VDD 4.23% at (2.6, 112.6) µm among the west     sign-off, top_route_2
-                            port buffers, VSS 2.45% at (147.0, 162.5) µm
-``knoll_smem``  2.1%        Pending, grid of commit f88a379                 sign-off on the rebuild
-==============  ==========  ==============================================  ===========================
+==============  =================  ============================================  ================================
+Level           Limit              Static drop                                   Run
+==============  =================  ============================================  ================================
+``smem_bank``   0.3%, full load    VDD 0.213%, VSS 0.189%                        sign-off ``ir``, bank_route_4
+``knoll_smem``  2.1%, full load    VDD 1.44%, VSS 1.53%                          sign-off ``ir``, top_route_4
+Both levels     3% at 1.25 times   VDD 2.17% (15.21 mV), VSS 2.06% (14.41 mV)    ``make ir-125``, top_route_4 and
+                full load                                                        bank_route_4 (power_flat_3)
+``knoll_smem``  2.1%, full load    VDD 4.23%, VSS 2.45%, with one M7 strap of    sign-off ``ir``, top_route_2
+                                   each net every 21.6 µm
+==============  =================  ============================================  ================================
+
+At 1.25 times full load the top's worst drop is 12.60 mV on VDD and 11.80 mV
+on VSS. The partition copy whose supply pins see the most drop (``u_bank3``
+on VDD, ``u_bank4`` on VSS) adds 2.61 mV of its own on each rail. The map of
+the top's drop at that load is ``runs/knoll_smem_ir_125.png``. The drop is
+highest in the west 300 µm of the spine, where the top's logic is packed.
 
 
 Clocks
@@ -191,35 +207,39 @@ Corner    Top registers              Port registers,  Mean that the    Mean on
           (clock report)             largest offset   budgets count    ``ctrl_clk``
                                      from the mean    from
 ========  =========================  ===============  ===============  ===============
-slow      729.8 to 935.2 ps,         56.1 ps          784.3 ps         776.0 ps
-          mean 837.1 ps
-typical   not run                    not run          592.2 ps         554.4 ps
-fast      451.7 to 620.1 ps,         62.9 ps          484.2 ps         427.6 ps
-          mean 514.9 ps
-rebuild   pending, ``make clocks``   pending          pending, ``make  pending
-                                                      views``
+slow      689.0 to 920.6 ps,         60.3 ps          not run          not run
+          mean 751.6 ps
+typical   not run                    not run          not run          not run
+fast      not recorded               not recorded     not run          not run
 ========  =========================  ===============  ===============  ===============
 
 The clock report (``make clocks``) takes every register and adds the
 partition's own mean insertion at each partition pin, with the flow's
-extraction. The means that the budgets count from are measured by the
-constraints themselves on sign-off's extraction, midway between the early and
-late arrival (``scripts/views.sh``). Both are from the build of run
-top_route_2.
+extraction. It covers the slow and fast corners, and only its slow-corner
+figures were recorded for the build of run top_route_4. The worst port
+register there is ``u_port_in_lcl0.ready_q``, and sign-off's ``clocks`` check
+met its port register skew limit. The means that the budgets count from are
+measured by the constraints themselves on sign-off's extraction, midway
+between the early and late arrival (``scripts/views.sh``). ``make views`` has
+not been run on this build, so these means are not measured for it.
 
 The timing models also give the insertion delay at ``clk`` as
-``min_clock_tree_path`` and ``max_clock_tree_path``. For the rising edge the
-top's models give 668.1 to 880.4 ps at the slow corner and 507.8 to 691.9 ps
-at typical. The fast model gives 417.0 to 422.8 ps, a spread of 6 ps, where
-the clock pins of the top's registers and partitions span 330.1 to 615.2 ps
-in a session of the same corner. That difference is not traced yet (see Open
-items), so the fast model's insertion delay must not be used.
+``min_clock_tree_path`` and ``max_clock_tree_path``. The models of the build
+of run top_route_4 have not been written. For the rising edge the top's models
+of the build of run top_route_2 gave 668.1 to 880.4 ps at the slow corner and
+507.8 to 691.9 ps at typical. The fast model of that build gave 417.0 to
+422.8 ps, a spread of 6 ps, where the clock pins of the top's registers and
+partitions spanned 330.1 to 615.2 ps in a session of the same corner. That
+difference is not traced (see Open items), so the fast model's insertion delay
+must not be used.
 
-In that build the west half's partitions were clocked 82 ps after the east
-half's at the slow corner (registers at 902.7 to 905.4 ps against 821.2 to
-823.1 ps), and 104 ps after the top's mean at the fast corner, because the
-trunk's west branch was routed through the dense logic of the west spine. With
-the flow of commit f88a379 the trunk's nets are routed on M6 and M7 under a
+At the slow corner the partitions' registers lie at 718.7 to 789.8 ps against
+the top's mean of 751.6 ps, and banks 0, 1, 4 and 5 are clocked about 55 ps
+after banks 2, 3, 6 and 7. The clock tree stage had put the partitions'
+registers at 743.4 to 745.8 ps and the top's at 745.7 ps on estimated wires,
+so the difference arises in routing. On the build of run
+top_route_2 the west half's partitions were clocked 82 ps after the east
+half's. Since commit f88a379 the trunk's nets are routed on M6 and M7 under a
 rule of twice the spacing, and the tree above the leaves starts at M6.
 
 The partition's own model gives 203.9 to 267.3 ps at the slow corner, 154.6
@@ -263,7 +283,7 @@ resets drive the registers directly and are timed like every other port.
 Port budgets
 ============
 
-The top was signed off against the budgets below, the specification's. Each
+Sign-off checks the top against the budgets below, the specification's. Each
 input delay and output delay counts from the mean clock arrival at the top's
 registers. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with
 10 fF, and every minimum delay is 0.
@@ -309,44 +329,67 @@ Port               Use
 Every scan flop is an ``SDFHx*`` cell, whose only output is inverting, so the
 data inverts at every flop of a chain.
 
-=================================  =================================================  ===================
-Item                               Figure                                             Run
-=================================  =================================================  ===================
-Chain length                       6,672 to 6,681 flops                               ``make scan-sim-top``,
-                                                                                      top_route_2
-Top segment                        1,264 or 1,265 flops
-Partition segment                  676 or 677 flops in each of the eight partitions
-Shift of every chain, every bit    pass
-Capture with partition 0's root    686 of the 5,411 flops behind it differ
+=================================  ============================================  ===================================
+Item                               Figure                                        Run
+=================================  ============================================  ===================================
+Shift of every chain, every bit    pass, 8 chains                                ``make scan-sim-top``, top_route_4
+Capture with partition 0's root    497 of the 5,411 flops behind it differ       ``make scan-sim-top``, top_route_4
 gate held low
-=================================  =================================================  ===================
+Chain length                       6,672 to 6,681 flops                          ``make scan-sim-top``, top_route_2
+                                                                                 and top_eco_2
+Top segment                        1,264 or 1,265 flops                          ``make scan-sim-top``, top_route_2
+Partition segment                  676 or 677 flops in each of the eight         ``make scan-sim-top``, top_route_2,
+                                   partitions                                    and ``make scan-sim-bank``,
+                                                                                 bank_route_1
+=================================  ============================================  ===================================
+
+The run of ``make scan-sim-top`` on the build of run top_route_4 recorded no
+chain lengths.
 
 
 Power
 =====
 
-The three workloads are defined in the Knoll-SMEM specification, Workloads.
-Standard-cell power is the total less the SRAMs. No power figure has yet been
-measured on the final netlists, and every figure below is an estimate.
+The three workloads are defined in the Knoll-SMEM specification, Workloads,
+together with the method of the flat analysis. The figures below come from
+``make power`` on the final netlists of the build of run top_route_4 and of
+the partition's rebuild of run bank_route_4 (run power_flat_3), at the typical
+corner with the parasitics of each level's own whole sign-off run and the
+activity of an RTL simulation of each workload. Standard-cell power is the
+total less the SRAMs. Every figure is an estimate, because the SRAMs are taken
+at the specification's powers and their timing view, which sets the
+transitions of the cells around them, is typical only.
 
-==========  =========  =========  ===========  ===========================================
-Workload    Total      SRAMs      Std cells    Run
-==========  =========  =========  ===========  ===========================================
-Full load   159.63 mW  73.22 mW   86.41 mW     power_flat_1, placed netlists of commit
-                                               24891b8, typical corner
-One port    98.30 mW   72.87 mW   25.43 mW     power_flat_1
-Idle        7.03 mW    4.95 mW    2.08 mW      power_flat_1
-Full load   286.4 mW                           sign-off ``power``, top_route_2, each
-                                               partition at the 30.73 mW of its own run
-All three   pending                            flat power analysis of the final
-                                               netlists with extracted wires
-==========  =========  =========  ===========  ===========================================
+==========  =========  ==========  =========  =======  =======  =================================
+Workload    Top cells  Partitions  All cells  SRAMs    Total    Run
+            (mW)       (mW)        (mW)       (mW)     (mW)
+==========  =========  ==========  =========  =======  =======  =================================
+Full load   65.32      104.00      169.32     54.27    223.60   power_flat_3
+One port    20.78      32.42       53.20      17.20    70.40    power_flat_3
+Idle        3.87       0.99        4.86       4.85     9.71     power_flat_3
+Full load                                              297.9    sign-off ``power``, top_route_4
+==========  =========  ==========  =========  =======  =======  =================================
 
-The standard-cell ratios of power_flat_1 are 2.4% for idle (limit 15%) and
-29.4% for one port (limit 40%). The drop analysis takes each SRAM as enabled,
-at 5.0 mW per ``fakeram_256x128`` and 1.5 mW per ``fakeram7_256x32`` (13.0 mW
-a partition), which are the specification's figures for an abstract SRAM
-model.
+SRAM power is weighted by each macro's enable activity in the window (49.87%
+of cycles at full load, 12.50% with one port, 0.05% in idle). The eight
+partition copies lie within 0.6% of each other. The sign-off ``power`` check
+counts each partition at the figure of its own run (30.71 mW), so its total
+is not comparable with the flat analysis and gives no ratio.
+
+==============================  ==========  ========  ============
+Standard-cell power             Limit       Figure    Run
+==============================  ==========  ========  ============
+Idle against full load          15%         2.87%     power_flat_3
+One port against full load      40%         31.42%    power_flat_3
+==============================  ==========  ========  ============
+
+In idle the clock tree and clock gates take 3.13 mW (64.3%) of the 4.86 mW of
+standard-cell power, most of it in the top's ungated tree, and leakage takes
+1.06 mW (21.8%). The eight partition root gates are open in 1.13 to 1.20% of
+idle cycles, for the scrub at its reset rate. Of the 53,401 register clock
+pins, 98.8% are gated in idle, and 615 are clocked every cycle. The buffers
+that the committed flow's hold stage adds beyond the build of run top_route_4
+are not in these figures.
 
 
 Hand-off views
@@ -397,50 +440,46 @@ whose arrival lies nearest the mean arrival of the registers on CLOCK. The
 resolved files need no procedure. Each is written by ``write_sdc`` in a
 session of its corner with the level's netlist and SPEF, and names the pin
 that the procedure chose there. On the build of run top_route_2 these
-sessions read the worst slacks of the top's sign-off run (setup -16.7 ps at
-the slow corner and hold -109.7 ps at the fast corner, func mode).
+sessions read the worst slacks of that build's sign-off run (setup -16.7 ps at
+the slow corner and hold -109.7 ps at the fast corner, func mode). ``make
+views`` has not been run on the build of run top_route_4.
 
 
 Open items
 ==========
 
-Each figure is from the build of run top_route_2 and its whole sign-off run
-unless the row names another run. Items marked f88a379 are addressed by the
-flow of that commit and wait for the rebuild.
+Each figure is from the build of run top_route_4 and its whole sign-off run
+unless the row names another run. Rows that name commit d2a7680 are addressed
+by the hold stage of that commit, which repairs hold into the registers of
+``u_port_out_rmt``, ``u_err_collect`` and ``u_clk_rst`` to 35 ps and the
+control clock's paths to 20 ps on global-route parasitics, and no longer
+removes buffers in its setup session. No build with it has been signed off.
 
-==================================  =========================================================  ===================
+==================================  =========================================================  ======================
 Item                                Figure                                                     State
-==================================  =========================================================  ===================
-Sign-off of the top                 SIGNOFF FAIL, 17 checks pass                               open
-Setup, func, slow                   -16.7 ps on 3 endpoints (``lcl2_rsp_ready`` to             f88a379: response
-                                    ``u_rsp_xbar/credit_q[7]``), total -28.8 ps                ready inputs
-                                                                                               repaired 40 ps
-                                                                                               tighter
-Hold, func, fast                    -109.7 ps on 1,330 endpoints (``u_csr.inj_data_q[15]``     f88a379: hold
-                                    to ``u_bank4/cfg_inj_mask[15]``), total -31.6 ns. Also     repair at the fast
-                                    -36.6 ps on 2 endpoints at the slow corner, and 1,375      corner alone
-                                    endpoints in shift mode at the fast corner
-Flat timing across the partitions   Hold into the partitions -121.9 ps on 882 endpoints at     open
-                                    the fast corner (``make flat-timing``)
-Clock trunk balance                 West partitions 82 ps after the east ones (slow), 104 ps   f88a379: trunk on
-                                    after the top's mean (fast)                                M6 and M7
-Clock slew, typical                 146 ps on 19 pins (limit 60 ps), worst at                  f88a379: far
-                                    ``u_clk_rst.bank_clk_en_q[7]/CLK``                         registers of a leaf
-                                                                                               split into groups
-Slew                                50 pins over 320 ps at the slow corner, worst 461 ps at    f88a379:
-                                    ``_4505_/A`` and 458 ps at the port ``scan_mode``          ``scan_mode``
-                                                                                               buffered, 20% slew
-                                                                                               margin
-Capacitance                         ``_7714_/Y`` drives 24.4 fF (limit 23.04 fF)               f88a379: 20%
-                                                                                               capacitance margin
-Static drop                         VDD 4.23%, VSS 2.45% (limit 2.1%)                          f88a379: M7 every
-                                                                                               10.8 µm
-Gate-level simulation of the top    Every run stops at the partition's RTL assertion at        open
-                                    ``smem_bank_queue.sv:106`` from the random starts
-Power of the three workloads        Estimates on placed netlists of an earlier build only      pending
-Clock figures of the rebuild        Insertion delay and skew at every corner                   pending
+==================================  =========================================================  ======================
+Sign-off of the top                 SIGNOFF FAIL, 26 checks pass. ``slack`` fails on hold at   open
+                                    the fast corner and ``electrical`` is open on one pin.
+                                    ``clocks`` failed only because two rows of
+                                    ``signoff/pending`` had nothing left under them.
+Hold, fast corner                   -10.8 ps on 157 of 22,261 endpoints in both modes,         d2a7680
+                                    0.65 ns in all (``u_rsp_xbar/g_west[3].payload_q[65]``
+                                    to ``u_port_out_rmt/g_store[2].payload_q[65]``)
+Slew                                ``_5331_/A`` at 0.382 ns at the slow corner (limit         d2a7680
+                                    0.32 ns). The setup session of the hold stage removed
+                                    the repeater of its net ``_2937_`` (182 µm).
+Flat timing across the partitions   Hold at the fast corner out of the partitions -16.4 ps     d2a7680
+                                    on 4 endpoints (``u_err_collect.valid_q[7]`` worst),
+                                    into them -0.5 ps on 2 (``make flat-timing``). The
+                                    slow corner is met in both modes.
+Clock balance of the partitions     Banks 0, 1, 4 and 5 about 55 ps after banks 2, 3, 6 and    open
+                                    7 at the slow corner (``make clocks``)
+Clock figures of the hand-off       ``make views`` not run, so the means that the budgets      open
+views                               count from and the models' insertion delay are not
+                                    measured on this build
 Clock-tree path of the fast model   417.0 to 422.8 ps against register arrivals of 330.1 to    open
-                                    615.2 ps at the same corner
+                                    615.2 ps at the same corner, measured on the build of
+                                    run top_route_2 only
 AXI timing in the top's model       No arcs on ``axi_*`` and ``ctrl_rst_n``                    open
 Monitor signals                     No port or channel reserved through the block              open
-==================================  =========================================================  ===================
+==================================  =========================================================  ======================
