@@ -86,7 +86,9 @@ if {$step in {fast slow}} {
 # branch runs through more wire (long-wire repeaters) than the capture branch and the routed wire was faster than
 # the estimate, and sign-off read -10.8 ps on 157 endpoints, 154 of them into u_port_out_rmt. Flat timing read
 # the paths out of the partitions into u_err_collect and u_clk_rst 4 to 16 ps worse than the partitions' timing
-# views (runs/closure_7.rst).
+# views (runs/closure_7.rst). This repair follows the one at HOLD_MARGIN, with the scan inputs of those registers
+# left out: set ahead of it, the extra margin sent the repair first to the scan inputs of u_port_out_rmt, and it
+# reached its buffer bound with the partitions' inputs still 26 ps short.
 set extra_pins {}
 if {$step eq "both" && [info exists ::env(HOLD_EXTRA_REGS)] && $::env(HOLD_EXTRA_REGS) ne ""} {
   set sdc_file [open $::env(HOLD_SDC)]
@@ -102,9 +104,18 @@ if {$step eq "both" && [info exists ::env(HOLD_EXTRA_REGS)] && $::env(HOLD_EXTRA
     }
   }
   if {[llength $extra_pins] == 0} { error "hold_repair.tcl: HOLD_EXTRA_REGS names no register" }
-  set_clock_uncertainty -hold [expr {$base + $::env(HOLD_EXTRA_MARGIN)}] $extra_pins
-  puts [format "hold_repair.tcl: hold uncertainty %.1f ps at %d register clock pins (%s)" \
-    [expr {$base + $::env(HOLD_EXTRA_MARGIN)}] [llength $extra_pins] $::env(HOLD_EXTRA_REGS)]
+  set extra_scan_pins {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $extra_pins]] {
+    if {[get_property $pin lib_pin_name] eq "SI"} { lappend extra_scan_pins $pin }
+  }
+}
+
+proc repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+      -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    puts "hold_repair.tcl: hold repair stopped at its buffer bound ($message)"
+  }
 }
 hold_summary "before repair, $step, corners $::env(CORNERS)"
 if {$step eq "report"} { exit }
@@ -127,10 +138,17 @@ if {$step eq "clock"} {
   if {$step eq "both"} {
     repair_design -slew_margin $::env(HOLD_SLEW_MARGIN) -cap_margin $::env(HOLD_CAP_MARGIN)
   }
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-      -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} { error $message }
-    puts "hold_repair.tcl: hold repair stopped at its buffer bound ($message)"
+  repair_hold
+  if {[llength $extra_pins]} {
+    set extra_uncertainty [expr {$base + $::env(HOLD_EXTRA_MARGIN)}]
+    puts [format "hold_repair.tcl: hold uncertainty %.1f ps at %d register clock pins (%s), %d scan inputs left out" \
+      $extra_uncertainty [llength $extra_pins] $::env(HOLD_EXTRA_REGS) [llength $extra_scan_pins]]
+    set_clock_uncertainty -hold $extra_uncertainty $extra_pins
+    set_false_path -hold -to $extra_scan_pins
+    report_checks -path_delay min -group_path_count 3 -format end
+    repair_hold
+    set_clock_uncertainty -hold $base $extra_pins
+    unset_path_exceptions -hold -to $extra_scan_pins
   }
 }
 detailed_placement
