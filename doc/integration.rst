@@ -10,16 +10,15 @@ M8 and M9 that is fed by bumps above the block. The behaviour at the ports is
 specified in the Knoll-SMEM interface, and the structure behind it in the
 Knoll-SMEM specification.
 
-The block is not signed off. Unless a row names another run, figures come
-from the build of run top_route_4 (the top built from the inputs of commit
-9ede761 against the routed partition) and from its whole sign-off run, which
-ended in SIGNOFF FAIL with 26 checks passing. Partition figures come from run
-bank_route_4, whose sign-off passes, as does that of its rebuild at commit
-6289fb9. The committed flow differs from the build of run top_route_4 in its
-hold stage: feed buffers for the clock leaf splits (commit d5756e9), and
-larger hold margins with no buffer removal in the setup session (commit
-d2a7680), which answer the two misses of that build (see Open items). No build
-with that flow has been signed off yet.
+The block is not signed off. Its latest build, run top_route_5 (the hold
+stage of commit 76efbf5, with feed buffers for the clock leaf splits and
+larger hold margins), ended its whole sign-off run in SIGNOFF FAIL with 28
+checks passing and one setup path 2.6 ps short (see Open items). Unless a row
+names another run, the figures below come from the build of run top_route_4
+(commit 9ede761) and its whole sign-off run, whose layout differs from
+top_route_5 only in the hold stage's buffers and what followed from them.
+Partition figures come from run bank_route_4, whose sign-off passes, as does
+that of its rebuild at commit 6289fb9.
 
 
 Outline and layers
@@ -448,32 +447,20 @@ views`` has not been run on the build of run top_route_4.
 Open items
 ==========
 
-Each figure is from the build of run top_route_4 and its whole sign-off run
-unless the row names another run. Rows that name commit d2a7680 are addressed
-by the hold stage of that commit, which repairs hold into the registers of
-``u_port_out_rmt``, ``u_err_collect`` and ``u_clk_rst`` to 35 ps and the
-control clock's paths to 20 ps on global-route parasitics, and no longer
-removes buffers in its setup session. No build with it has been signed off.
+Each figure is from the build of run top_route_5 (commit 76efbf5) and its
+whole sign-off run unless the row names another run. On that build hold,
+slew, clocks and flat timing at both corners pass, where the build of run
+top_route_4 missed hold by 10.8 ps on 157 endpoints and had one pin over the
+slew limit.
 
 ==================================  =========================================================  ======================
 Item                                Figure                                                     State
 ==================================  =========================================================  ======================
-Sign-off of the top                 SIGNOFF FAIL, 26 checks pass. ``slack`` fails on hold at   open
-                                    the fast corner and ``electrical`` is open on one pin.
-                                    ``clocks`` failed only because two rows of
-                                    ``signoff/pending`` had nothing left under them.
-Hold, fast corner                   -10.8 ps on 157 of 22,261 endpoints in both modes,         d2a7680
-                                    0.65 ns in all (``u_rsp_xbar/g_west[3].payload_q[65]``
-                                    to ``u_port_out_rmt/g_store[2].payload_q[65]``)
-Slew                                ``_5331_/A`` at 0.382 ns at the slow corner (limit         d2a7680
-                                    0.32 ns). The setup session of the hold stage removed
-                                    the repeater of its net ``_2937_`` (182 µm).
-Flat timing across the partitions   Hold at the fast corner out of the partitions -16.4 ps     d2a7680
-                                    on 4 endpoints (``u_err_collect.valid_q[7]`` worst),
-                                    into them -0.5 ps on 2 (``make flat-timing``). The
-                                    slow corner is met in both modes.
-Clock balance of the partitions     Banks 0, 1, 4 and 5 about 55 ps after banks 2, 3, 6 and    open
-                                    7 at the slow corner (``make clocks``)
+Sign-off of the top                 SIGNOFF FAIL on setup alone (see below)                    open
+Setup, slow corner                  -2.6 ps on 1 of 22,265 endpoints, ``rmt_req_valid`` to     open
+                                    ``u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA``
+Clock balance of the partitions     Banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3,    open
+                                    6 and 7 at the slow corner (``make clocks``)
 Clock figures of the hand-off       ``make views`` not run, so the means that the budgets      open
 views                               count from and the models' insertion delay are not
                                     measured on this build

@@ -13,19 +13,19 @@ knoll_smem,bench_workload_end_ns,3816.2
 knoll_smem,bench_workload_gbps,51.2
 knoll_smem,bench_workload_sram_enable_pct,49.17
 knoll_smem,bench_workload_start_ns,1316.2
-knoll_smem,cell_area_um2,9887.97
+knoll_smem,cell_area_um2,9976.35
 knoll_smem,core_area_um2,200153
 knoll_smem,die_area_um2,204486
 knoll_smem,excepted_endpoints,8
 knoll_smem,exceptions,6
-knoll_smem,hold_slack_ns,-0.010822
+knoll_smem,hold_slack_ns,0.003028
 knoll_smem,max_delays_ns,1.25
 knoll_smem,period_ns,1.25
-knoll_smem,power_mw,297.946
-knoll_smem,setup_slack_ns,0.001125
+knoll_smem,power_mw,298.307
+knoll_smem,setup_slack_ns,-0.002578
 knoll_smem,synth_cells,36170
 knoll_smem,timed_endpoints,46046
-knoll_smem,wire_length_um,1.49639e+06
+knoll_smem,wire_length_um,1.4986e+06
 smem_bank,bench_cycles,3093
 smem_bank,bench_held_rmt_local_gbps,38.4
 smem_bank,bench_idle_end_ns,20496.2

@@ -4,7 +4,7 @@ Knoll-SMEM is the shared memory of one GPU cluster: 64 KiB in eight banks behind
 
 ![smem_bank routed: data SRAMs at the west and east edges, check SRAMs below the logic, M5 supply straps](runs/smem_bank_routed.png)
 
-![knoll_smem routed: eight partitions along the spine, the top's logic in its west part (build of top_route_4, runs/closure_7.rst)](runs/knoll_smem_routed.png)
+![knoll_smem routed: eight partitions along the spine, the top's logic in its west part (build of top_route_5, runs/closure_8.rst)](runs/knoll_smem_routed.png)
 
 ## Status
 
@@ -12,36 +12,37 @@ Not signed off as a whole. RTL freeze is declared at commit 5eac391: later RTL c
 
 The partition `smem_bank` is signed off: its whole `signoff run --record`, on its rebuild from synthesis with the freeze's outline and the inputs of the commit that records it (row `bank_route_4`), gave SIGNOFF PASS with 28 checks (DRC, LVS, gatesim 22 of 22, electrical and IR among them; figures in `runs/signoff.csv`, record in `runs/closure_4.rst`). Rebuilt from synthesis on this machine with the inputs of commit 6289fb9 (the partition's own inputs unchanged), it came out the same (206,779 um of wire), and a whole `signoff run --record` on it gave SIGNOFF PASS with 28 checks and the same figures (`runs/closure_7.rst`).
 
-The top `knoll_smem` is not signed off. Its present build (row `top_route_4`, `runs/closure_7.rst`) is a rebuild from synthesis with the flow of commits 6289fb9 and 9ede761: every repair that needs new cells is made before detailed routing, in the hold stage at global route (`scripts/hold_repair.tcl`: the clock fixes of `scripts/clock_fixes.tcl`, slew repair at a 40% margin, hold in both modes, and a setup session after them), the partitions' root gates are ICGx3 from placement, and the ECO after routing only swaps cells for twins of another threshold voltage (`scripts/eco_top.tcl`, 771 swaps), so that the flow's route stands. Its whole `signoff run --record` gave SIGNOFF FAIL with 26 checks passing (DRC, LVS, routing, grid, ir at 1.44% and 1.53%, gatesim 24 of 24, the bench among them); `slack` and `clocks` failed, `electrical` is open. Setup (+1.1 ps at sign-off; the flow's final report read +15.7 ps), output hold, port register skew and clock slew now pass (`clocks` failed only because its pending rows had nothing left under them), where the build of `top_eco_2` missed them all; what stays open is hold at FF, -10.8 ps on 157 endpoints (`u_rsp_xbar/g_west[3]` to `u_port_out_rmt/g_store[2]`), and one pin over the slew limit (`_5331_/A`, 0.382 ns at SS, at the end of a 182 um net without a repeater). Both stand in `signoff/pending` with their figures. After this build's clock session, a fix for the clock tree's leaf splits was added to `scripts/clock_fixes.tcl` (feed buffers that put the long wire to a split buffer on the clock layers; tried on a trial top only): the committed flow therefore differs from this build in its hold stage, and no sign-off has yet read a build with that fix.
+The top `knoll_smem` is not signed off. Its present build (row `top_route_5`, `runs/closure_8.rst`) is a rebuild from the hold stage with the flow of commit 76efbf5: the clock session puts feed buffers beside the drivers of the clock tree's far leaf splits, the hold stage repairs the registers of `u_port_out_rmt`, `u_err_collect` and `u_clk_rst` to 35 ps and the control clock's paths to 20 ps on global-route parasitics, and its setup session no longer removes buffers. Every repair that needs new cells is made before detailed routing (`scripts/hold_repair.tcl`), and the ECO after routing only swaps cells for twins of another threshold voltage (`scripts/eco_top.tcl`). Its whole `signoff run --record` gave SIGNOFF FAIL with 28 checks passing (DRC, LVS, routing, grid, ir, clocks, electrical, gatesim 24 of 24 among them) and `slack` failing, on one setup path and on the pending row for hold, which had nothing left under it and has been removed. Hold now passes at every corner in both modes (-10.8 ps on 157 endpoints on `top_route_4`), and so do electrical (the slew pin `_5331_/A` of `top_route_4` came from a repeater that the setup session removed) and clocks. One setup path misses by 2.6 ps at SS: the input `rmt_req_valid` to the clock-gate enable `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`, through two hold buffers and two gates of RVT; the ECO's swaps did not see it, because the ECO times the ports against the reference register that the flow's constraints fixed before routing, where sign-off chooses the register nearest the routed mean arrival. It stands in `signoff/pending`.
 
-Partition figures come from the build of `bank_route_4` and its recorded run, which the rebuild of `top_route_4`'s session repeated; top figures from the build of `top_route_4` (inputs of commit 9ede761, without the leaf-split feeds) where a row names it, otherwise from `top_eco_2`, `top_route_3`, `top_route_2` or `top_route_1` as the row says; bench, coverage and mutant figures from the partition's recorded run and, for the top, from the whole run of `top_route_4`.
+Partition figures come from the build of `bank_route_4` and its recorded run, which the rebuild of `top_route_4`'s session repeated; top figures from the build of `top_route_5` (inputs of commit 76efbf5) where a row names it, otherwise from `top_route_4` (commit 9ede761) or earlier builds as the row says; the power and drop at 1.25 times full load from `make power` and `make ir-125` on the final databases of `top_route_4` (`runs/power_flat_3.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports on four banks | 51.2 GB/s | 51.20 GB/s | bench `test=stream` |
 | Setup at SS, partition | 1.25 ns | +12.4 ps (sign-off, routed) | `runs/signoff.csv`, `runs/closure_4.rst` |
 | Hold at FF, partition | met | +3.0 ps (sign-off, routed) | `runs/signoff.csv`, `runs/closure_4.rst` |
-| Setup at SS, top | 1.25 ns | +1.1 ps (sign-off of `top_route_4`, met in both modes at every corner; the flow's final report read +15.7 ps); -122.2 ps on the build of `top_eco_2` | `runs/signoff.csv`, `runs/closure_7.rst` |
-| Hold at FF, top | met | build of `top_route_4`, sign-off: -10.8 ps at FF on 157 of 22,261 endpoints (`u_rsp_xbar/g_west[3].payload_q[65]` to `u_port_out_rmt/g_store[2].payload_q[65]`), both modes; output hold met. Build of `top_eco_2`: -55.4 ps on 2,688; `top_route_3`: -14.6 ps on 640 | `runs/signoff.csv`, `runs/closure_7.rst` |
-| Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_1`: at the clock tree stage (estimated wires) partition registers -12 to +17 ps from the top's mean of 841 ps; its routed clock report put the east column 234 ps early, but that report had no wire on the trunk's nets (named as instances, so not annotated); with the names fixed in a copy, the routed partition pins lay within -33 to +19 ps of the estimate. Rebuild (commit c8d4a66, balanced trunk): at the clock tree stage the eight partitions' registers at 821.7 to 826.5 ps, the top's at 837.1 ps; routed (`make clocks`, flow extraction) top registers 729.8 to 935.2 ps (mean 837.1), port registers up to 56.1 ps from the mean (limit 62.5), the east half's partitions at 821.2 to 823.1 ps and the west half's at 902.7 to 905.4 ps: the trunk's west branch came out 82 ps slower than the east one; fast corner: top mean 514.9 ps, port registers up to 62.9 ps from it, west partitions 104 ps after it; build of `top_route_4` (`make clocks`, sign-off parasitics): top registers 689.0 to 920.6 ps (mean 751.6), port registers within 60.3 ps of their mean (sign-off `clocks` met), partitions' registers at 718.7 to 789.8 ps, banks 0, 1, 4 and 5 about 55 ps after 2, 3, 6 and 7 | `runs/top_route_1.rst`, `runs/top_route_2.rst`, `runs/closure_7.rst` |
+| Setup at SS, top | 1.25 ns | -2.6 ps on 1 of 22,265 endpoints (sign-off of `top_route_5`: `rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`; the flow's final report read +16.31 ps); +1.1 ps on the build of `top_route_4` | `runs/signoff.csv`, `runs/closure_8.rst` |
+| Hold at FF, top | met | met at every corner in both modes, output hold included (sign-off of `top_route_5`); build of `top_route_4`: -10.8 ps on 157 of 22,261 endpoints; `top_eco_2`: -55.4 ps on 2,688 | `runs/signoff.csv`, `runs/closure_8.rst` |
+| Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_5` (`make clocks`, the flow's extraction): top registers 691.1 to 905.7 ps (mean 756.9), port registers within 55.9 ps of their mean at SS (sign-off `clocks` met), partitions' registers at 717.0 to 788.1 ps, banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3, 6 and 7; at FF the report puts the control clock's AXI registers 87.5 ps from the core clock's port-register mean, which sign-off times against the control clock's own mean. Earlier builds: `runs/top_route_1.rst`, `runs/top_route_2.rst`, `runs/closure_7.rst` | `make clocks`, `runs/closure_8.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 23.9 ps (SS) | sign-off `clocks`, `bank_route_4` |
-| Flat timing across the hierarchy | met at the partition boundaries | build of `top_route_4`, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): slow corner met in both modes (setup into +33.5 ps, out +85.8 ps, hold into +90.1 ps, out +22.3 ps); fast corner hold into -0.5 ps (2 endpoints), out -16.4 ps (4, `u_err_collect.valid_q[7]` worst): FAIL | `make flat-timing`, `runs/closure_7.rst` |
-| Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); build of `top_route_2`: 0 overflow (16.11%), detailed route clean in 16 passes | `runs/top_route_1.rst`, `runs/top_route_2.rst` |
+| Flat timing across the hierarchy | met at the partition boundaries | build of `top_route_5`, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): PASS in both modes at both corners; functional mode at SS setup into +13.1 ps, out +79.7 ps, hold into +82.7 ps, out +19.7 ps; at FF hold into +3.2 ps, out +5.6 ps (build of `top_route_4`: -0.5 and -16.4 ps) | `make flat-timing`, `runs/closure_8.rst` |
+| Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); build of `top_route_2`: 0 overflow (16.11%), detailed route clean in 16 passes; build of `top_route_5`: detailed route clean in 12 passes (1 h 39 min at 14 threads, 29.0 GB) | `runs/closure_8.rst`, `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition cells | about 23,000 | 23,643 (synthesis), 26,029 placed and routed | `runs/signoff.csv` (`bank_route_4`) |
 | Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 52,190 routed (build of `top_route_2`) with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `make size-figures` |
-| SLVT share | at most 32% | 19.2% partition (routed); 16.8% over all levels (45,417 of 270,704 cells, build of `top_route_4`; `make size-figures`) | `runs/bank_route_2.rst`, `runs/closure_7.rst` |
+| SLVT share | at most 32% | 19.2% partition (routed); 16.6% over all levels (45,227 of 271,791 cells, build of `top_route_5`; `make size-figures`) | `runs/bank_route_2.rst`, `runs/closure_8.rst` |
 | Partition utilization at start | 52% | 52% with scan flops (56% routed) | `runs/bank_route_2.rst` |
-| Idle standard-cell power | at most 15% of full load | 2.4% (estimate, placed netlists of an earlier build) | `runs/power_flat_1.rst` |
-| One local port | at most 40% of full load | 29.4% (estimate, placed netlists of an earlier build) | `runs/power_flat_1.rst` |
+| Idle standard-cell power | at most 15% of full load | 2.87% (4.86 of 169.32 mW; clock tree and gates 64.3% of idle, 98.8% of register clock pins gated), final netlists of `top_route_4` and the partition with sign-off parasitics (estimate: typical-only SRAM view) | `make power`, `runs/power_flat_3.rst` |
+| One local port | at most 40% of full load | 31.42% (53.20 of 169.32 mW), the same run (estimate) | `make power`, `runs/power_flat_3.rst` |
 | Static IR drop, partition | 0.3% at full load | 0.213% VDD, 0.189% VSS (sign-off, SRAM powers of the specification, estimate) | sign-off `ir`, `bank_route_4` |
-| Static IR drop, top | 2.1% at full load | VDD 1.44%, VSS 1.53% (sign-off on the build of `top_route_4`; estimate: the SRAM powers of the specification); 4.23% on the build of `top_route_2`, before the M7 straps every 10.8 um | `runs/signoff.csv`, `runs/closure_7.rst` |
+| Static IR drop, top | 2.1% at full load | VDD 1.58%, VSS 1.64% (sign-off `ir` on the build of `top_route_5`; VDD 1.44% and VSS 1.53% on `top_route_4`; estimate: the SRAM powers of the specification); 4.23% on the build of `top_route_2`, before the M7 straps every 10.8 um | `runs/signoff.csv`, `runs/closure_7.rst`, `runs/closure_8.rst` |
+| Static IR drop, both levels at 1.25 times full load | 3% per rail | VDD 2.17%, VSS 2.06% (top 12.60 and 11.80 mV plus 2.61 mV of the worst partition copy; final databases of `top_route_4` and the partition, SRAM powers of the specification, estimate); map `runs/knoll_smem_ir_125.png` | `make ir-125`, `runs/power_flat_3.rst` |
 | SRAM enables only on access or scrub cycles | checked in simulation | bench bounds on the models' enable counts | bench `test=workload`, `one_port`, `idle` |
 | Same-word atomic every cycle, response within 6 cycles | 6 cycles in the partition | 6 cycles (11 from port head to response) | bench `test=latency` |
 | Coverage, lines and branches | 90% | 97.4% and 95.8% (partition, recorded run of `bank_route_4`); 98.0% and 96.6% (top, `--only design,bench,coverage,mutants`) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
-| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top (build of `top_route_4`): 8 chains, every bit checked, pass; DR-11 capture with partition 0's root gate held low: 497 of 5,411 flops behind it differ | `make scan-sim-bank`, `make scan-sim-top` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks, `bank_route_4`, and again on its rebuild at commit 6289fb9); top, build of `top_route_4`: whole run SIGNOFF FAIL (26 checks pass, DRC, LVS, routing, ir and gatesim among them); misses in `signoff/pending`: hold at FF (-10.8 ps, 157 endpoints) and electrical slew (1 pin, 0.382 ns) | `runs/signoff.csv`, `runs/closure_7.rst` |
-| Power at full load, all levels | reported | 297.9 mW (sign-off `power`, build of `top_route_4`: workload activity of the bench, each partition with the 30.71 mW of its own run, SRAM powers of the specification; estimate) | `runs/signoff.csv` |
+| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top (build of `top_route_5`): 8 chains of 6,672 to 6,681 flops (1,264 or 1,265 in the top's own segments), every bit checked, pass; DR-11 capture with partition 0's root gate held low: 497 of 5,411 flops behind it differ | `make scan-sim-bank`, `make scan-sim-top` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks, `bank_route_4`, and again on its rebuild at commit 6289fb9); top, build of `top_route_5`: whole run SIGNOFF FAIL, 28 checks pass (DRC, LVS, routing, grid, ir, clocks, electrical, gatesim among them), `slack` fails on setup, -2.6 ps on one endpoint, which stands in `signoff/pending` | `runs/signoff.csv`, `runs/closure_8.rst` |
+| Power at full load, all levels | reported | 298.3 mW (sign-off `power`, build of `top_route_5`: workload activity of the bench, each partition with the 30.71 mW of its own run, SRAM powers of the specification; estimate); 223.6 mW by `make power` on the final netlists of `top_route_4` (standard cells 169.3 mW, SRAMs 54.3 mW; estimate) | `runs/signoff.csv`, `runs/power_flat_3.rst` |
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
@@ -49,12 +50,12 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. The top's misses of `signoff/pending` on the build of `top_route_4`: hold at FF (-10.8 ps on 157 endpoints into `u_port_out_rmt`, which the ECO's Vt swaps could not reach: no LVT or SLVT cell was left on their data paths that setup allowed) and one slew pin (`_5331_/A`, a 182 um net without a repeater, not yet traced); flat timing at the fast corner (hold out of the partitions -16.4 ps on 4 endpoints, into -0.5 ps on 2). Then a build with the leaf-split feeds of `scripts/clock_fixes.tcl`, committed after this build and tried only on a trial top, and its whole sign-off.
-2. Clock balance at the top: the port registers are within the limit (60.3 ps at SS, `make clocks`), but the partitions' registers stand at 718.7 to 789.8 ps against the top's mean of 751.6 ps, banks 0, 1, 4 and 5 about 55 ps after banks 2, 3, 6 and 7, because the routed trunk's west half detours around the west spine's wiring on M6 and M7; the clock tree stage balanced them within 2.4 ps on estimated wires.
-3. Detailed routing of the top: 1 h 16 min at 14 threads on this machine for `top_route_4` (peak 28.2 GB), with 37,029 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`); the top's cells are to be spread along the spine.
-4. Power of the three workloads and the drop at 1.25 times on the routed top (`make power`, `make ir-125`): the scripts ran only on the top after its clock tree (`runs/power_flat_2.rst`, estimates: idle 3.1%, one port 31.4%, drop 2.64% VDD).
-5. The flow's timing against sign-off at the top: a session on the hierarchical database read setup -51.0 ps at a request-crossbar column register where sign-off read +55.9 ps; on the layout flattened as sign-off reads it, hold and slews agree with sign-off and that setup path does not (`runs/closure_5.rst`). On the build of `top_route_4` the flow's final report read setup +15.7 ps and sign-off +1.1 ps; the ECO's session on the flattened and extracted layout read hold as sign-off does to within about 1 ps (-11.6 against -10.8 ps).
-6. Hand-off views of both levels from the signed-off databases, the integration notes' figures, and release 1.0 from one `make signoff` on a clean checkout.
+1. Setup at SS on the build of `top_route_5`: -2.6 ps on one endpoint, the input `rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`. The ECO is to time the ports as sign-off does, with the reference register of each port budget chosen on the extracted layout (its constraints read after the parasitics), so that its SLVT swaps reach such paths. The same difference made the ECO and the flow's final report read hold at -13.4 and -9.9 ps at `u_port_in_lcl0` where sign-off reads hold met.
+2. The hold stage's common repair stopped at its buffer bound of 10% on `top_route_5` (6,077 buffers, `u_port_out_lcl0` left at -7.5 ps on global-route parasitics, which the second repair then took); the bound or the order of the repairs is to be set so that the common repair ends on its own.
+3. Clock balance at the top: the partitions' registers are about 55 ps apart between banks 0, 1, 4 and 5 and banks 2, 3, 6 and 7 at SS (`make clocks` on `top_route_4`), because the routed trunk's west half detours around the west spine's wiring on M6 and M7.
+4. Detailed routing of the top: 1 h 39 min at 14 threads for `top_route_5` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
+5. The flow's timing against sign-off at the top (above, and `runs/closure_5.rst`).
+6. Hand-off views of both levels from the signed-off databases (`make views` has not run on a routed top since `top_route_2`), and release 1.0 from one `make signoff` on a clean checkout.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
