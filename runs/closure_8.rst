@@ -206,9 +206,22 @@ Next
 
 - The ECO is to read the port budgets as sign-off does: its constraints read
   after the extracted parasitics, so that each budget counts from the register
-  nearest the routed mean. Its setup swaps would then take the path from
-  ``rmt_req_valid``, whose two RVT gates alone can give the 2.6 ps.
+  nearest the routed mean. A trial of the swaps session on this build's
+  flattened layout (outside ``make``, nothing applied), with the flow's
+  constraints read after the parasitics, found the path: four of its cells
+  (``_6208_``, ``hold37175``, ``input827``, ``hold37174``) stood under 10 ps of
+  setup and were kept by the hold guard, their hold slack being 18.0 ps against
+  the guard of 20 ps. Those constraints also time the reset ports for hold
+  (-224.2 ps before the swaps), which the functional mode waives, so the trial's
+  other figures are not comparable. The ECO needs the functional constraints
+  read that way, and a hold guard that lets the 2.6 ps be taken from a path
+  with 18 ps of hold slack.
 - The hold stage's common repair stopped at its buffer bound (10%); the bound
   or the order of the repairs is to be set so that it ends on its own.
 - The flow's final report is to read the port budgets the same way, so that it
   predicts sign-off.
+
+With the hold row removed and the setup row in ``signoff/pending``, ``signoff
+run --only slack`` on the same database (its own output folder) read the same
+figures and gave ``slack`` open: ``SIGNOFF PARTIAL knoll_smem (not signed off):
+0 passed; open: slack``. A run with ``--only`` is no sign-off.

@@ -50,7 +50,7 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. Setup at SS on the build of `top_route_5`: -2.6 ps on one endpoint, the input `rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`. The ECO is to time the ports as sign-off does, with the reference register of each port budget chosen on the extracted layout (its constraints read after the parasitics), so that its SLVT swaps reach such paths. The same difference made the ECO and the flow's final report read hold at -13.4 and -9.9 ps at `u_port_in_lcl0` where sign-off reads hold met.
+1. Setup at SS on the build of `top_route_5`: -2.6 ps on one endpoint, the input `rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`. The ECO is to time the ports as sign-off does, with the reference register of each port budget chosen on the extracted layout (its constraints read after the parasitics), so that its SLVT swaps reach such paths; a trial of that reading on this build found the path, and kept its cells by the swaps' hold guard (18.0 ps of hold slack against 20 ps). The same difference made the ECO and the flow's final report read hold at -13.4 and -9.9 ps at `u_port_in_lcl0` where sign-off reads hold met.
 2. The hold stage's common repair stopped at its buffer bound of 10% on `top_route_5` (6,077 buffers, `u_port_out_lcl0` left at -7.5 ps on global-route parasitics, which the second repair then took); the bound or the order of the repairs is to be set so that the common repair ends on its own.
 3. Clock balance at the top: the partitions' registers are about 55 ps apart between banks 0, 1, 4 and 5 and banks 2, 3, 6 and 7 at SS (`make clocks` on `top_route_4`), because the routed trunk's west half detours around the west spine's wiring on M6 and M7.
 4. Detailed routing of the top: 1 h 39 min at 14 threads for `top_route_5` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
