@@ -84,11 +84,11 @@ eco = ($(call openroad,$(1),ECO_IN=$(2) ECO_SDC=$(call results,$(1))/5_route.sdc
 
 # The top's ECO swaps cells for twins of another threshold voltage (scripts/eco_top.tcl), so that the routing
 # stands: the layout flattened and extracted as sign-off reads it, the swaps for slew, setup and hold chosen on that
-# reading with the route stage's constraints, and applied to the routed database. Cells that need new wires are
+# reading with the flow's constraints, and applied to the routed database. Cells that need new wires are
 # added before detailed routing, in the hold stage.
-top_eco_inputs := scripts/eco_top.tcl scripts/flat_spef.tcl
+top_eco_inputs := scripts/eco_top.tcl scripts/flat_spef.tcl constraints/knoll_smem.flow.sdc constraints/knoll_smem.func.sdc
 top_eco_step = ($(call openroad,$(top),ECO_STEP=$(1) ECO_IN=$(call results,$(top))/$(2) \
-	ECO_OUT=$(call results,$(top))/$(3) ECO_SDC=$(call results,$(top))/5_route.sdc \
+	ECO_OUT=$(call results,$(top))/$(3) ECO_SDC=$(CURDIR)/constraints/$(top).flow.sdc \
 	ECO_SPEF=$(BUILD)/$(top)/eco_top.spef ECO_SWAPS=$(BUILD)/$(top)/eco_swaps.tsv,$(CURDIR)/scripts/eco_top.tcl) \
 	> $(BUILD)/$(top)/eco_top_$(1).log 2>&1 || { tail -5 $(BUILD)/$(top)/eco_top_$(1).log; false; })
 top_eco = $(call top_eco_step,flatten,5_3_fillcell.odb,5_4_eco_flat.def) && \
@@ -305,10 +305,16 @@ include flow/knoll_smem/top.mk
 # scan shift simulation, flat timing, size figures and early IR
 include $(wildcard flow/common/*.mk)
 
+# four-state power-on simulation of the RTL
+.PHONY: xcheck
+xcheck:
+	@FLOW_HOME=$(FLOW_HOME) XCHECK_DIR=$(CURDIR)/build/xcheck bash tests/xcheck/run.sh
+
 # Whole sign-off: both levels to GDS, the command on each level, and the project's own scripts. A failure is
-# reported and the rest still runs.
+# reported and the rest still runs. Power and the drop at 1.25 times full load read the parasitics that the
+# command extracts, so they come after it.
 own_checks := abstract-match abstract-match-bad clocks scan-sim-bank scan-sim-top scan-sim-bad flat-timing flat-timing-bad size-figures \
-	views views-bad
+	views views-bad power power-bad ir-125 ir-125-bad xcheck
 .PHONY: signoff
 signoff: top-final
 	@status=0; \

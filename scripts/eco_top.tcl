@@ -6,11 +6,11 @@
 #
 # flatten, extract: the routed database as sign-off reads it, flat and with via resistances, and its parasitics
 #   (see below). On the build of run top_route_3 a session on it read sign-off's worst hold at FF and its slews.
-# swaps: both corners on that reading with the route stage's constraints (scan_en free, and held for setup as in
-#   the functional mode), and the swaps chosen, written to ECO_SWAPS by instance name and master:
+# swaps: both corners on that reading with the flow's constraints read after the parasitics (scan_en free, and held
+#   for setup as in the functional mode), and the swaps chosen, written to ECO_SWAPS by instance name and master:
 #   - slew: the driver of each pin whose slew at either corner comes within 5% of the limit gets its SLVT twin;
 #   - setup: the LVT and RVT cells of each path whose slack at the slow corner is under 10 ps get their SLVT twins,
-#     unless a cell's hold slack is under 20 ps;
+#     unless a cell's hold slack is under 10 ps, which leaves a swap that slows hold by a few ps clear of zero;
 #   - hold: the SLVT and LVT cells of the data path of each path whose hold slack is under 3 ps get their next
 #     slower twin (SLVT to LVT, LVT to RVT), unless a cell's setup slack is under 30 ps.
 #   Up to three rounds each. Paths are held as objects only until the round's swaps start, since OpenSTA's path
@@ -92,14 +92,18 @@ if {$step ne "swaps"} { error "eco_top.tcl: unknown step $step" }
 
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-# scan_en is held low in the functional mode; the shift mode times its paths
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 foreach corner {slow fast} { read_flat_spef $::env(ECO_SPEF) -corner $corner }
+
+# The constraints are read after the parasitics, so that each port budget counts from the register nearest the
+# routed mean clock arrival, as sign-off chooses it. The route stage's SDC holds the register chosen before routing,
+# which missed a setup path of sign-off on the build of run top_route_5.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+# the flow's constraints time the resets for hold as the shift mode does; the swaps follow the functional mode
+set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
 
 proc eco_summary {label} {
   puts "eco_top.tcl: $label"
@@ -116,7 +120,7 @@ eco_summary "before the swaps"
 set limit_ps 320.0
 set slew_margin 0.95
 set setup_target_ps 10.0
-set hold_guard_ps 20.0
+set hold_guard_ps 10.0
 set hold_target_ps 3.0
 set setup_guard_ps 30.0
 set swaps [dict create]

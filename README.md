@@ -70,13 +70,14 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make check` | The test command of CI (`.ci/run` calls it): reference-model self-test, four-state power-on check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff run --early` on the placed partition and the synthesized top |
 | `make bank-final`, `make top-final` | A level from synthesis to GDS (stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`); a stage is redone only when the content of its inputs changes. Run one `make` at a time on a level's stages. The top has a `-hold` stage after global route, which makes every repair that needs new cells before detailed routing (`scripts/hold_repair.tcl`: the clock fixes of `scripts/clock_fixes.tcl`, slew, hold in both modes); its `-eco` stage swaps cells for twins of another threshold voltage, chosen on the flattened and extracted routed layout (`scripts/eco_top.tcl`), so that the routing stands; the partition's swaps cells to SLVT (`flow/eco/slew_vt.tcl`) |
 | `make bank-abstract`, `make bank-views` | The partition's LEF and Liberty views, one corner per session, written without the port driver: for the top's flow from the stage that `BANK_VIEWS` names (`final`, the routed partition, by default; `cts` or `place` to start the top early), and from the routed partition (in `final/`) for sign-off, flat timing and the top's GDS |
-| `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (clock report, scan shift simulation, flat timing, size figures) |
+| `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (abstract match, clock report, scan shift simulation, flat timing, size figures, hand-off views, power of the three workloads, the drop at 1.25 times full load, and the four-state power-on simulation), each check that has a spoiled-input case with that case too |
 | `make abstract-match`, `make abstract-match-bad` | The top's layout against the routed partition's abstract, and the same check on a spoiled abstract, which it must reject |
 | `make clocks`, `make scan-sim-bank`, `make scan-sim-top`, `make flat-timing`, `make size-figures` | The project's own checks on the final databases, each also run by `make signoff` |
+| `make xcheck` | The four-state power-on simulation of the RTL in Icarus (no control output unknown after reset), also run by `make check` and `make signoff` |
 | `make top-ir-early` | Static drop of the top grid on its floorplan with uniform loads (estimate) |
 | `make top-congestion` | Global route of the placed top, its congestion map and pictures |
 | `make top-picture` | `runs/knoll_smem_routed.png` from the flow's final routing image (ImageMagick) |
-| `make power`, `make power-bad` | Flat power of the full-load, one-port and idle workloads on both levels' final netlists with sign-off's typical parasitics and RTL activity set by name (about 20 minutes), and the same on a missing SPEF and a missing activity file, which it must reject |
+| `make power`, `make power-bad` | Flat power of the full-load, one-port and idle workloads on both levels' final netlists with sign-off's typical parasitics and RTL activity set by name (about 20 minutes), and the same on a missing SPEF and a missing activity file, which it must reject; run by `make signoff` after the sign-off command, whose parasitics they read |
 | `make ir-125`, `make ir-125-bad` | Static drop at 1.25 times full load, the top's worst plus the worst partition copy's own, against 3%, with the top's drop map; and the same on missing cell powers and on cell powers without one partition copy |
 | `make cases` | Rewrites `tests/cases/*.hex` from `model/smem_ref.py` |
 
