@@ -252,8 +252,10 @@ bank_route_4 its registers on port paths lie within 21.2 ps (SS) and 16.1 ps
 Resets
 ======
 
-Both resets are active low and may be asserted and released at any time.
-Each is synchronized for assertion and release by two flops on its own clock,
+Both resets are active low and may be asserted and released at any point in
+a cycle. Each must be held low for at least three cycles of its own clock
+(core cycles for ``rst_n``, control cycles for ``ctrl_rst_n``). Each is
+synchronized for assertion and release by two flops on its own clock,
 so it takes effect two cycles of that clock after the input changes. No port
 accepts a transfer while the logic behind it is in reset.
 
@@ -263,7 +265,7 @@ Port            Domain   Alone it                                      After rel
 ``rst_n``       core     drops the requests in flight without a        ``<P>_req_ready`` rises within four core
                          response, withdraws the responses presented,  cycles, and a request in its first high
                          restarts the scrub timer and row counters     cycle is served normally
-                         and resets the partitions two cycles after
+                         and resets the partitions one cycle after
                          the top. The SRAM contents, the control
                          registers and the AXI port are kept.
 ``ctrl_rst_n``  control  returns the control registers to their reset  The AXI ready outputs rise within four

@@ -119,7 +119,11 @@ Port                                    Dir  Width       Meaning
 ``rsp_grant_port``                      in   2           Port of the grant
 ``cfg_scrub_tick``                      in   1           One scrub read may be made
 ``cfg_inj_en``                          in   1           Error injection armed for this bank, held
-                                                         until ``evt_inj_done`` has reached the top
+                                                         until ``evt_inj_done`` has reached the top.
+                                                         The injection goes to the first request
+                                                         write that reaches the SRAM from the second
+                                                         cycle after it rises, or to the P6 write
+                                                         when a P1 and a P6 write fall in one cycle.
 ``cfg_inj_word``                        in   2           Word to corrupt
 ``cfg_inj_mask``                        in   39          Flip mask over check bits 6:0 (bits 38:32)
                                                          and data bits 31:0
@@ -202,7 +206,8 @@ Code      Name      Effect                                                      
 
 A mask of 0000 changes no word. The old row returned by an atomic is the row
 as corrected, before the operation. An atomic whose mask has words in both
-halves of the row (words 0 or 1, and 2 or 3) is a 4-word atomic.
+halves of the row (words 0 or 1, and 2 or 3) is a 4-word atomic. For CAS only
+``mask[0]`` and ``mask[2]`` count.
 
 
 Error code
@@ -259,8 +264,9 @@ The words counted are the four words of the row when this access read it from
 the SRAM (READ, partial WRITE, atomics) and the masked operand words (WRITE
 and atomics, and for CAS both words of each enabled pair). A row taken from an
 older access still in the bank pipeline counts as clean, because that access
-has already found and repaired its errors. A full write made at P1 does not
-read the row.
+has already found and repaired its errors. Its words keep their poison, and an
+uncorrectable word of a full write made at P1 is returned poisoned. A full
+write made at P1 does not read the row.
 
 Poison
 ------
@@ -283,11 +289,12 @@ Even word of an enabled CAS pair           Old word or compare operand poisoned,
 Unmasked words and odd CAS words           Old word poisoned
 =========================================  =========================================================
 
-Every word written by a read-correct-write gets fresh check bits. An
-uncorrectable word is stored with its data as read, fresh check bits and its
-poison bit set, so it is reported once as uncorrectable and afterwards as
-poisoned. A READ that finds an error writes the row back in this form, with
-corrected words corrected.
+An atomic computes with the data of an uncorrectable word as read, or as
+received for an operand word. Every word written by a read-correct-write gets
+fresh check bits. An uncorrectable word is stored with its data as read, fresh
+check bits and its poison bit set, so it is reported once as uncorrectable and
+afterwards as poisoned. A READ that finds an error writes the row back in this
+form, with corrected words corrected.
 
 Note that a full write of a word with a bad operand is stored as received when
 it is made at P1. A later read returns the same data and poison bit as after a
@@ -340,9 +347,11 @@ free again six cycles after its request was granted, when the owner takes its
 responses. The other ports therefore receive, over a long stretch, at least
 three requests in every six cycles together at that bank (half the bank's
 rate) when all three use it, and a port that uses it alone at least one in six
-(2.13 GB/s). Banks at which the stalled port holds nothing are not slowed by
-it. When the stalled requester raises ``<P>_rsp_ready`` again, its responses
-are delivered in order per bank, each once.
+(2.13 GB/s). These rates hold while no access at that bank waits for a
+sub-bank or, at two lanes, behind a 4-word atomic (see Collisions). Banks at
+which the stalled port holds nothing are not slowed by it. When the stalled
+requester raises ``<P>_rsp_ready`` again, its responses are delivered in order
+per bank, each once.
 
 
 Poison flag
@@ -431,10 +440,12 @@ Scrubbing
 =========
 
 The scrub timer counts core cycles and gives a tick every SCRUB_INTERVAL
-cycles to the next bank in turn (0 to 7). After SCRUB_INTERVAL is written, the
-new interval applies from the second tick on. At the reset value of 128 each
-bank gets a tick every 1,024 cycles, and a bank's 512 rows are covered in
-524,288 cycles (655 us).
+cycles to the next bank in turn (0 to 7). A new SCRUB_INTERVAL applies at
+once. The next tick comes when the cycles counted since the last tick reach
+the new value, or at once if they already have. A nonzero value written after
+0 is counted from its write. At the reset value of 128 each bank gets a tick
+every 1,024 cycles, and a bank's 512 rows are covered in 524,288 cycles
+(655 us).
 
 Each tick lets the bank make one scrub read in a cycle in which it issues no
 request. A tick that arrives while a scrub is still pending is dropped. A
@@ -450,12 +461,14 @@ Error injection
 
 To inject an error, software writes INJ_DATA and INJ_CHK and then writes
 INJ_CTRL with ARM set and the bank and word chosen. The next SRAM write in
-that bank that a request causes has the flip masks applied to the chosen word
-after its check bits are final. Such a write is a full write made at P1, the
-P6 write of a partial write, an atomic or a carried full write, or the
-write-back of a READ that found an error. Scrub write-backs are not used. The
-poison bit is not changed. ARM reads 1 until the injection has been applied
-and then clears itself.
+that bank that a request causes, counted in the order in which writes reach
+the SRAM, has the flip masks applied to the chosen word after its check bits
+are final. The write of every request taken after the write response to
+INJ_CTRL is counted, and a write already in the bank may or may not be. Such a
+write is a full write made at P1, the P6 write of a partial write, an atomic
+or a carried full write, or the write-back of a READ that found an error.
+Scrub write-backs are not used. The poison bit is not changed. ARM reads 1
+until the injection has been applied and then clears itself.
 
 The flips are applied to the SRAM only. An access that takes the row from the
 bank pipeline in the next few cycles sees it without them, and the first
@@ -525,15 +538,17 @@ Resets
 ======
 
 Each reset input is synchronized on its own clock for assertion and release,
-so it takes effect two cycles of that clock after the input changes. No port
-accepts a transfer while the logic behind it is in reset.
+so it takes effect two cycles of that clock after the input changes. Each
+reset must be held low for at least three cycles of its own clock (core cycles
+for ``rst_n``, control cycles for ``ctrl_rst_n``). No port accepts a transfer
+while the logic behind it is in reset.
 
 Core reset alone
 ----------------
 
 While the synchronized core reset is asserted, ``<P>_req_ready``,
 ``<P>_rsp_valid`` and ``bar_psn_flag`` are low, and the partitions are reset
-two cycles after the top. The reset has these effects:
+one cycle after the top. The reset has these effects:
 
 * Requests taken before the reset took effect and not yet answered are
   dropped, and no response is given for them. A write or atomic among them

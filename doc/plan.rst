@@ -132,7 +132,8 @@ older accesses then in P2 to P6.
 Each access carries its row, as it leaves it, from P5 down to P8, whether or
 not it writes the SRAM. A younger access of the same row therefore always has
 a source, even behind a read that found no error. Reserved opcodes do not
-access the SRAM and are not matched by these rules.
+access the SRAM and are not matched by these rules. They leave the pipeline
+after P5.
 
 The read-to-write distance is five cycles, an odd number. A stream of atomics
 over consecutive rows of one bank therefore writes one sub-bank while it reads
@@ -140,10 +141,11 @@ the other.
 
 With ``ATOMIC_LANES`` at 2, an atomic whose mask has words in both halves of
 the row stays in P4 for two cycles (words 0 and 1, then 2 and 3), and the next
-issue is one cycle later. A same-row access behind it waits one cycle at P3 and
-merges from P5, and it does not see a half-updated row. The notification of such
-an atomic is sent one cycle late, in its P2 cycle, so that each notification
-is on the pins exactly four cycles before its response can be loaded from P5.
+issue is one cycle later. For CAS only ``mask[0]`` and ``mask[2]`` count. A
+same-row access behind it waits one cycle at P3 and merges from P5, and it
+does not see a half-updated row. The notification of such an atomic is sent
+one cycle late, in its P2 cycle, so that each notification is on the pins
+exactly four cycles before its response can be loaded from P5.
 
 Responses
 ---------
@@ -371,13 +373,13 @@ macros of a sub-bank see the same last write enable. Functional registers have
 a synchronous reset or none, because the ASAP7 scan flops have no asynchronous
 reset.
 
-The synchronized core reset is registered at each column and drives the
-partition's ``rst_n``. The partition retimes it through one local flop. Every
-ready output is held low while the synchronized reset of its domain is
-asserted. A core reset alone empties the queues, pipelines, buffers and
-counts, drops the requests in flight and keeps the SRAM contents and the
-control registers. A control reset alone returns the control registers to
-their reset values while traffic continues. The outcomes at the ports are
+The synchronized core reset drives each partition's ``rst_n`` directly. The
+partition retimes it through one local flop and is therefore reset one cycle
+after the top. Every ready output is held low while the synchronized reset of
+its domain is asserted. A core reset alone empties the queues, pipelines,
+buffers and counts, drops the requests in flight and keeps the SRAM contents
+and the control registers. A control reset alone returns the control registers
+to their reset values while traffic continues. The outcomes at the ports are
 given in the Knoll-SMEM interface, Resets.
 
 
