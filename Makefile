@@ -316,7 +316,7 @@ xcheck:
 own_checks := abstract-match abstract-match-bad clocks scan-sim-bank scan-sim-top scan-sim-bad flat-timing flat-timing-bad size-figures \
 	views views-bad power power-bad ir-125 ir-125-bad xcheck
 .PHONY: signoff
-signoff: top-final
+signoff: top-final bank-views
 	@status=0; \
 	signoff run signoff/$(bank).toml || status=1; \
 	signoff run signoff/$(top).toml || status=1; \

@@ -10,13 +10,12 @@ M8 and M9 that is fed by bumps above the block. The behaviour at the ports is
 specified in the Knoll-SMEM interface, and the structure behind it in the
 Knoll-SMEM specification.
 
-The block is not signed off. Its latest build, run top_route_5 (the hold
-stage of commit 76efbf5, with feed buffers for the clock leaf splits and
-larger hold margins), ended its whole sign-off run in SIGNOFF FAIL with 28
-checks passing and one setup path 2.6 ps short (see Open items). Unless a row
-names another run, the figures below come from the build of run top_route_4
-(commit 9ede761) and its whole sign-off run, whose layout differs from
-top_route_5 only in the hold stage's buffers and what followed from them.
+Both levels pass sign-off on the build of run top_route_6 (commit 47066aa),
+whose layout is that of run top_route_5 with other threshold voltages on 340
+cells, and on the partition of run bank_route_4 built again with it. Unless a
+row names another run, the figures below come from the build of run
+top_route_4 (commit 9ede761) and its whole sign-off run, whose layout differs
+from top_route_6 in the hold stage's buffers and what followed from them.
 Partition figures come from run bank_route_4, whose sign-off passes, as does
 that of its rebuild at commit 6289fb9.
 
@@ -153,9 +152,9 @@ Every figure rests on the specification's SRAM powers (each SRAM enabled,
 Level           Limit              Static drop                                   Run
 ==============  =================  ============================================  ================================
 ``smem_bank``   0.3%, full load    VDD 0.213%, VSS 0.189%                        sign-off ``ir``, bank_route_4
-``knoll_smem``  2.1%, full load    VDD 1.44%, VSS 1.53%                          sign-off ``ir``, top_route_4
-Both levels     3% at 1.25 times   VDD 2.17% (15.21 mV), VSS 2.06% (14.41 mV)    ``make ir-125``, top_route_4 and
-                full load                                                        bank_route_4 (power_flat_3)
+``knoll_smem``  2.1%, full load    VDD 1.58%, VSS 1.64%                          sign-off ``ir``, top_route_6
+Both levels     3% at 1.25 times   VDD 2.40% (16.81 mV), VSS 2.32% (16.21 mV)    ``make ir-125``, top_route_6 and
+                full load                                                        bank_route_4 (closure_9)
 ``knoll_smem``  2.1%, full load    VDD 4.23%, VSS 2.45%, with one M7 strap of    sign-off ``ir``, top_route_2
                                    each net every 21.6 µm
 ==============  =================  ============================================  ================================
@@ -449,18 +448,13 @@ views`` has not been run on the build of run top_route_4.
 Open items
 ==========
 
-Each figure is from the build of run top_route_5 (commit 76efbf5) and its
-whole sign-off run unless the row names another run. On that build hold,
-slew, clocks and flat timing at both corners pass, where the build of run
-top_route_4 missed hold by 10.8 ps on 157 endpoints and had one pin over the
-slew limit.
+Each figure is from the build of run top_route_6 (commit 47066aa) and its
+whole sign-off run unless the row names another run. Sign-off passes on that
+build, and so do flat timing at both corners and the power and drop targets.
 
 ==================================  =========================================================  ======================
 Item                                Figure                                                     State
 ==================================  =========================================================  ======================
-Sign-off of the top                 SIGNOFF FAIL on setup alone (see below)                    open
-Setup, slow corner                  -2.6 ps on 1 of 22,265 endpoints, ``rmt_req_valid`` to     open
-                                    ``u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA``
 Clock balance of the partitions     Banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3,    open
                                     6 and 7 at the slow corner (``make clocks``)
 Clock figures of the hand-off       ``make views`` not run, so the means that the budgets      open

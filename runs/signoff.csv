@@ -18,11 +18,11 @@ knoll_smem,core_area_um2,200153
 knoll_smem,die_area_um2,204486
 knoll_smem,excepted_endpoints,8
 knoll_smem,exceptions,6
-knoll_smem,hold_slack_ns,0.003028
+knoll_smem,hold_slack_ns,0.002477
 knoll_smem,max_delays_ns,1.25
 knoll_smem,period_ns,1.25
-knoll_smem,power_mw,298.307
-knoll_smem,setup_slack_ns,-0.002578
+knoll_smem,power_mw,298.314
+knoll_smem,setup_slack_ns,0.016309
 knoll_smem,synth_cells,36170
 knoll_smem,timed_endpoints,46046
 knoll_smem,wire_length_um,1.4986e+06

@@ -4,45 +4,45 @@ Knoll-SMEM is the shared memory of one GPU cluster: 64 KiB in eight banks behind
 
 ![smem_bank routed: data SRAMs at the west and east edges, check SRAMs below the logic, M5 supply straps](runs/smem_bank_routed.png)
 
-![knoll_smem routed: eight partitions along the spine, the top's logic in its west part (build of top_route_5, runs/closure_8.rst)](runs/knoll_smem_routed.png)
+![knoll_smem routed: eight partitions along the spine, the top's logic in its west part (layout of top_route_5 and top_route_6, runs/closure_8.rst)](runs/knoll_smem_routed.png)
 
 ## Status
 
-Not signed off as a whole. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message.
+Both levels pass sign-off on the build of `top_route_6` (below); release 1.0 from one `make signoff` on a clean checkout has not run. RTL freeze is declared at commit 5eac391: later RTL changes name their reason (a report, a review finding or a failing test) in the commit message.
 
 The partition `smem_bank` is signed off: its whole `signoff run --record`, on its rebuild from synthesis with the freeze's outline and the inputs of the commit that records it (row `bank_route_4`), gave SIGNOFF PASS with 28 checks (DRC, LVS, gatesim 22 of 22, electrical and IR among them; figures in `runs/signoff.csv`, record in `runs/closure_4.rst`). Rebuilt from synthesis on this machine with the inputs of commit 6289fb9 (the partition's own inputs unchanged), it came out the same (206,779 um of wire), and a whole `signoff run --record` on it gave SIGNOFF PASS with 28 checks and the same figures (`runs/closure_7.rst`).
 
-The top `knoll_smem` is not signed off. Its present build (row `top_route_5`, `runs/closure_8.rst`) is a rebuild from the hold stage with the flow of commit 76efbf5: the clock session puts feed buffers beside the drivers of the clock tree's far leaf splits, the hold stage repairs the registers of `u_port_out_rmt`, `u_err_collect` and `u_clk_rst` to 35 ps and the control clock's paths to 20 ps on global-route parasitics, and its setup session no longer removes buffers. Every repair that needs new cells is made before detailed routing (`scripts/hold_repair.tcl`), and the ECO after routing only swaps cells for twins of another threshold voltage (`scripts/eco_top.tcl`). Its whole `signoff run --record` gave SIGNOFF FAIL with 28 checks passing (DRC, LVS, routing, grid, ir, clocks, electrical, gatesim 24 of 24 among them) and `slack` failing, on one setup path and on the pending row for hold, which had nothing left under it and has been removed. Hold now passes at every corner in both modes (-10.8 ps on 157 endpoints on `top_route_4`), and so do electrical (the slew pin `_5331_/A` of `top_route_4` came from a repeater that the setup session removed) and clocks. One setup path misses by 2.6 ps at SS: the input `rmt_req_valid` to the clock-gate enable `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`, through two hold buffers and two gates of RVT; the ECO's swaps did not see it, because the ECO times the ports against the reference register that the flow's constraints fixed before routing, where sign-off chooses the register nearest the routed mean arrival. It stands in `signoff/pending`.
+The top `knoll_smem` passes sign-off: on the build of `top_route_6` (`runs/closure_9.rst`), a rebuild of both levels from synthesis on this machine with the inputs of commit 47066aa, its whole `signoff run --record` gave SIGNOFF PASS with 29 checks (DRC, LVS, routing, grid, clocks, electrical, ir, gatesim 24 of 24 and slack among them), and the partition's whole run on the same rebuild gave SIGNOFF PASS with 28 checks and the figures of `bank_route_4`. The layout up to detailed routing is that of `top_route_5` (the same 1,498,599 um of wire). Every repair that needs new cells is made before detailed routing (`scripts/hold_repair.tcl`), and the ECO after routing only swaps cells for twins of another threshold voltage (`scripts/eco_top.tcl`). The ECO now reads the flow's constraints after the extracted parasitics, so that each port budget counts from the register nearest the routed mean clock arrival, as in sign-off; it took the path from `rmt_req_valid` that missed setup by 2.6 ps on `top_route_5` to +16.3 ps worst setup at SS. `signoff/pending` is empty.
 
-Partition figures come from the build of `bank_route_4` and its recorded run, which the rebuild of `top_route_4`'s session repeated; top figures from the build of `top_route_5` (inputs of commit 76efbf5) where a row names it, otherwise from `top_route_4` (commit 9ede761) or earlier builds as the row says; the power and drop at 1.25 times full load from `make power` and `make ir-125` on the final databases of `top_route_4` (`runs/power_flat_3.rst`).
+Partition figures come from the build of `bank_route_4` and its recorded run, which the rebuilds repeated; top figures from the build of `top_route_6` (inputs of commit 47066aa) where a row names it, otherwise from `top_route_5` (commit 76efbf5), `top_route_4` (commit 9ede761) or earlier builds as the row says; the power and drop at 1.25 times full load from `make power` and `make ir-125` on the final databases of `top_route_6` and the partition (`runs/closure_9.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports on four banks | 51.2 GB/s | 51.20 GB/s | bench `test=stream` |
 | Setup at SS, partition | 1.25 ns | +12.4 ps (sign-off, routed) | `runs/signoff.csv`, `runs/closure_4.rst` |
 | Hold at FF, partition | met | +3.0 ps (sign-off, routed) | `runs/signoff.csv`, `runs/closure_4.rst` |
-| Setup at SS, top | 1.25 ns | -2.6 ps on 1 of 22,265 endpoints (sign-off of `top_route_5`: `rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`; the flow's final report read +16.31 ps); +1.1 ps on the build of `top_route_4` | `runs/signoff.csv`, `runs/closure_8.rst` |
-| Hold at FF, top | met | met at every corner in both modes, output hold included (sign-off of `top_route_5`); build of `top_route_4`: -10.8 ps on 157 of 22,261 endpoints; `top_eco_2`: -55.4 ps on 2,688 | `runs/signoff.csv`, `runs/closure_8.rst` |
+| Setup at SS, top | 1.25 ns | +16.3 ps (sign-off of `top_route_6`, `u_req_xbar/g_bus[1].u_gate.u_icg/ENA`); `top_route_5`: -2.6 ps on 1 of 22,265 endpoints (`rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`) | `runs/signoff.csv`, `runs/closure_9.rst` |
+| Hold at FF, top | met | +2.5 ps (sign-off of `top_route_6`, shift mode; functional +3.0 ps), output hold included; build of `top_route_4`: -10.8 ps on 157 of 22,261 endpoints | `runs/signoff.csv`, `runs/closure_9.rst` |
 | Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_5` (`make clocks`, the flow's extraction): top registers 691.1 to 905.7 ps (mean 756.9), port registers within 55.9 ps of their mean at SS (sign-off `clocks` met), partitions' registers at 717.0 to 788.1 ps, banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3, 6 and 7; at FF the report puts the control clock's AXI registers 87.5 ps from the core clock's port-register mean, which sign-off times against the control clock's own mean. Earlier builds: `runs/top_route_1.rst`, `runs/top_route_2.rst`, `runs/closure_7.rst` | `make clocks`, `runs/closure_8.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 23.9 ps (SS) | sign-off `clocks`, `bank_route_4` |
-| Flat timing across the hierarchy | met at the partition boundaries | build of `top_route_5`, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): PASS in both modes at both corners; functional mode at SS setup into +13.1 ps, out +79.7 ps, hold into +82.7 ps, out +19.7 ps; at FF hold into +3.2 ps, out +5.6 ps (build of `top_route_4`: -0.5 and -16.4 ps) | `make flat-timing`, `runs/closure_8.rst` |
+| Flat timing across the hierarchy | met at the partition boundaries | build of `top_route_6`, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): PASS in both modes at both corners; functional mode at SS setup into +13.1 ps, out +79.7 ps, hold into +82.7 ps, out +19.8 ps; at FF hold into +3.2 ps, out +5.6 ps (build of `top_route_4`: -0.5 and -16.4 ps) | `make flat-timing`, `runs/closure_9.rst` |
 | Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); build of `top_route_2`: 0 overflow (16.11%), detailed route clean in 16 passes; build of `top_route_5`: detailed route clean in 12 passes (1 h 39 min at 14 threads, 29.0 GB) | `runs/closure_8.rst`, `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition cells | about 23,000 | 23,643 (synthesis), 26,029 placed and routed | `runs/signoff.csv` (`bank_route_4`) |
 | Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 52,190 routed (build of `top_route_2`) with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `make size-figures` |
-| SLVT share | at most 32% | 19.2% partition (routed); 16.6% over all levels (45,227 of 271,791 cells, build of `top_route_5`; `make size-figures`) | `runs/bank_route_2.rst`, `runs/closure_8.rst` |
+| SLVT share | at most 32% | 19.2% partition (routed); 16.6% over all levels (45,219 of 271,791 cells, build of `top_route_6`; `make size-figures`) | `runs/bank_route_2.rst`, `runs/closure_9.rst` |
 | Partition utilization at start | 52% | 52% with scan flops (56% routed) | `runs/bank_route_2.rst` |
-| Idle standard-cell power | at most 15% of full load | 2.87% (4.86 of 169.32 mW; clock tree and gates 64.3% of idle, 98.8% of register clock pins gated), final netlists of `top_route_4` and the partition with sign-off parasitics (estimate: typical-only SRAM view) | `make power`, `runs/power_flat_3.rst` |
-| One local port | at most 40% of full load | 31.42% (53.20 of 169.32 mW), the same run (estimate) | `make power`, `runs/power_flat_3.rst` |
+| Idle standard-cell power | at most 15% of full load | 2.98% (5.05 of 169.58 mW; clock tree and gates 65.9% of idle, 98.8% of register clock pins gated), final netlists of `top_route_6` and the partition with sign-off parasitics (estimate: typical-only SRAM view) | `make power`, `runs/closure_9.rst` |
+| One local port | at most 40% of full load | 31.44% (53.31 of 169.58 mW), the same run (estimate) | `make power`, `runs/closure_9.rst` |
 | Static IR drop, partition | 0.3% at full load | 0.213% VDD, 0.189% VSS (sign-off, SRAM powers of the specification, estimate) | sign-off `ir`, `bank_route_4` |
-| Static IR drop, top | 2.1% at full load | VDD 1.58%, VSS 1.64% (sign-off `ir` on the build of `top_route_5`; VDD 1.44% and VSS 1.53% on `top_route_4`; estimate: the SRAM powers of the specification); 4.23% on the build of `top_route_2`, before the M7 straps every 10.8 um | `runs/signoff.csv`, `runs/closure_7.rst`, `runs/closure_8.rst` |
-| Static IR drop, both levels at 1.25 times full load | 3% per rail | VDD 2.17%, VSS 2.06% (top 12.60 and 11.80 mV plus 2.61 mV of the worst partition copy; final databases of `top_route_4` and the partition, SRAM powers of the specification, estimate); map `runs/knoll_smem_ir_125.png` | `make ir-125`, `runs/power_flat_3.rst` |
+| Static IR drop, top | 2.1% at full load | VDD 1.58%, VSS 1.64% (sign-off `ir` on the build of `top_route_6`; VDD 1.44% and VSS 1.53% on `top_route_4`; estimate: the SRAM powers of the specification); 4.23% on the build of `top_route_2`, before the M7 straps every 10.8 um | `runs/signoff.csv`, `runs/closure_9.rst` |
+| Static IR drop, both levels at 1.25 times full load | 3% per rail | VDD 2.40%, VSS 2.32% (top 14.20 and 13.60 mV plus 2.61 mV of the worst partition copy; final databases of `top_route_6` and the partition, SRAM powers of the specification, estimate); map `runs/knoll_smem_ir_125.png` | `make ir-125`, `runs/closure_9.rst` |
 | SRAM enables only on access or scrub cycles | checked in simulation | bench bounds on the models' enable counts | bench `test=workload`, `one_port`, `idle` |
 | Same-word atomic every cycle, response within 6 cycles | 6 cycles in the partition | 6 cycles (11 from port head to response) | bench `test=latency` |
 | Coverage, lines and branches | 90% | 97.4% and 95.8% (partition, recorded run of `bank_route_4`); 98.0% and 96.6% (top, `--only design,bench,coverage,mutants`) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
 | Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top (build of `top_route_5`): 8 chains of 6,672 to 6,681 flops (1,264 or 1,265 in the top's own segments), every bit checked, pass; DR-11 capture with partition 0's root gate held low: 497 of 5,411 flops behind it differ | `make scan-sim-bank`, `make scan-sim-top` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks, `bank_route_4`, and again on its rebuild at commit 6289fb9); top, build of `top_route_5`: whole run SIGNOFF FAIL, 28 checks pass (DRC, LVS, routing, grid, ir, clocks, electrical, gatesim among them), `slack` fails on setup, -2.6 ps on one endpoint, which stands in `signoff/pending` | `runs/signoff.csv`, `runs/closure_8.rst` |
-| Power at full load, all levels | reported | 298.3 mW (sign-off `power`, build of `top_route_5`: workload activity of the bench, each partition with the 30.71 mW of its own run, SRAM powers of the specification; estimate); 223.6 mW by `make power` on the final netlists of `top_route_4` (standard cells 169.3 mW, SRAMs 54.3 mW; estimate) | `runs/signoff.csv`, `runs/power_flat_3.rst` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks, `bank_route_4`, and again on its rebuilds at commits 6289fb9 and 47066aa); top PASS (29 checks, build of `top_route_6`, whole run); release 1.0 from a clean `make signoff` not run | `runs/signoff.csv`, `runs/closure_9.rst` |
+| Power at full load, all levels | reported | 298.3 mW (sign-off `power`, build of `top_route_6`: workload activity of the bench, each partition with the 30.71 mW of its own run, SRAM powers of the specification; estimate); 223.9 mW by `make power` on the final netlists of `top_route_6` (standard cells 169.6 mW, SRAMs 54.3 mW; estimate) | `runs/signoff.csv`, `runs/closure_9.rst` |
 
 One partition mutant survives: `u_pipe.p4_valid` stuck at 1 in the update of `evt_psn_grp` (`rtl/smem_bank_pipe.sv:528`) changes that pin only while `evt_psn_valid` is low, whose value the specification does not define and the top's poison tracker never reads, so no test at the top's ports can see it. Coverage leaves the two-lane paths of the execute unit and issue logic uncovered (unreachable at four lanes) and the saturation of the error collector (more than 31 events in one control cycle, where at most 16 can arrive); no exclusions are configured.
 
@@ -50,12 +50,12 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. Setup at SS on the build of `top_route_5`: -2.6 ps on one endpoint, the input `rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`. The ECO is to time the ports as sign-off does, with the reference register of each port budget chosen on the extracted layout (its constraints read after the parasitics), so that its SLVT swaps reach such paths; a trial of that reading on this build found the path, and kept its cells by the swaps' hold guard (18.0 ps of hold slack against 20 ps). The same difference made the ECO and the flow's final report read hold at -13.4 and -9.9 ps at `u_port_in_lcl0` where sign-off reads hold met.
+1. The ECO's swaps session reads timing incrementally after each swap, and on `top_route_6` its summary after the swaps read setup -1,697 ps where a fresh session on the swapped layout read +7.83 ps: the incremental update does not follow the input delays that count from a reference register. It is to time anew after each round (`runs/closure_9.rst`).
 2. The hold stage's common repair stopped at its buffer bound of 10% on `top_route_5` (6,077 buffers, `u_port_out_lcl0` left at -7.5 ps on global-route parasitics, which the second repair then took); the bound or the order of the repairs is to be set so that the common repair ends on its own.
 3. Clock balance at the top: the partitions' registers are about 55 ps apart between banks 0, 1, 4 and 5 and banks 2, 3, 6 and 7 at SS (`make clocks` on `top_route_4`), because the routed trunk's west half detours around the west spine's wiring on M6 and M7.
-4. Detailed routing of the top: 1 h 39 min at 14 threads for `top_route_5` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
-5. The flow's timing against sign-off at the top (above, and `runs/closure_5.rst`).
-6. Hand-off views of both levels from the signed-off databases (`make views` has not run on a routed top since `top_route_2`), and release 1.0 from one `make signoff` on a clean checkout.
+4. Detailed routing of the top: 1 h 28 min at 14 threads on this machine for `top_route_6` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
+5. The flow's timing against sign-off at the top: its final report still times the ports against the reference register fixed before routing (`runs/closure_8.rst`, `runs/closure_5.rst`).
+6. Hand-off views of both levels from the signed-off databases (`make views` has not run on a routed top since `top_route_2`), `make clocks` and `make scan-sim-top` on `top_route_6` (both passed on `top_route_5`, whose layout differs only in the threshold voltage of 340 cells), and release 1.0 from one `make signoff` on a clean checkout.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
