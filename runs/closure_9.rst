@@ -139,8 +139,13 @@ Own checks
 ``make flat-timing`` on top_route_6 passed in both modes at both corners
 (functional mode at SS setup into +13.1 ps, out +79.7 ps, hold into +82.7 ps,
 out +19.8 ps; at FF hold into +3.2 ps, out +5.6 ps). ``make size-figures``: 16.6% SLVT over all levels (45,219 of 271,791
-cells, limit 32%). ``make scan-sim-top`` and ``make clocks`` had not ended on
-this build when this record was written.
+cells, limit 32%). ``make scan-sim-top``: SCAN PASS,
+8 chains of 6,672 to 6,681 flops (1,264 or 1,265 in the top's own segments),
+and 497 of 5,411 flops differ in the capture test with partition 0's root gate
+held. ``make clocks`` (the flow's extraction) at SS gave the figures of
+top_route_5: top registers 691.1 to 905.7 ps (mean 756.9 ps), port registers
+within 55.9 ps of their mean, partitions' registers 717.5 to 788.1 ps.
+``make views`` did not run on this build.
 
 Next
 ----

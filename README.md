@@ -23,7 +23,7 @@ Partition figures come from the build of `bank_route_4` and its recorded run, wh
 | Hold at FF, partition | met | +3.0 ps (sign-off, routed) | `runs/signoff.csv`, `runs/closure_4.rst` |
 | Setup at SS, top | 1.25 ns | +16.3 ps (sign-off of `top_route_6`, `u_req_xbar/g_bus[1].u_gate.u_icg/ENA`); `top_route_5`: -2.6 ps on 1 of 22,265 endpoints (`rmt_req_valid` to `u_port_in_rmt.g_entry[0].u_gate.u_icg/ENA`) | `runs/signoff.csv`, `runs/closure_9.rst` |
 | Hold at FF, top | met | +2.5 ps (sign-off of `top_route_6`, shift mode; functional +3.0 ps), output hold included; build of `top_route_4`: -10.8 ps on 157 of 22,261 endpoints | `runs/signoff.csv`, `runs/closure_9.rst` |
-| Top clock tree (slow) | partitions balanced to the top's registers | build of `top_route_5` (`make clocks`, the flow's extraction): top registers 691.1 to 905.7 ps (mean 756.9), port registers within 55.9 ps of their mean at SS (sign-off `clocks` met), partitions' registers at 717.0 to 788.1 ps, banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3, 6 and 7; at FF the report puts the control clock's AXI registers 87.5 ps from the core clock's port-register mean, which sign-off times against the control clock's own mean. Earlier builds: `runs/top_route_1.rst`, `runs/top_route_2.rst`, `runs/closure_7.rst` | `make clocks`, `runs/closure_8.rst` |
+| Top clock tree (slow) | partitions balanced to the top's registers | builds of `top_route_5` and `top_route_6`, the same figures (`make clocks`, the flow's extraction): top registers 691.1 to 905.7 ps (mean 756.9), port registers within 55.9 ps of their mean at SS (sign-off `clocks` met), partitions' registers at 717.0 to 788.1 ps, banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3, 6 and 7; at FF the report puts the control clock's AXI registers 87.5 ps from the core clock's port-register mean, which sign-off times against the control clock's own mean. Earlier builds: `runs/top_route_1.rst`, `runs/top_route_2.rst`, `runs/closure_7.rst` | `make clocks`, `runs/closure_8.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 23.9 ps (SS) | sign-off `clocks`, `bank_route_4` |
 | Flat timing across the hierarchy | met at the partition boundaries | build of `top_route_6`, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): PASS in both modes at both corners; functional mode at SS setup into +13.1 ps, out +79.7 ps, hold into +82.7 ps, out +19.8 ps; at FF hold into +3.2 ps, out +5.6 ps (build of `top_route_4`: -0.5 and -16.4 ps) | `make flat-timing`, `runs/closure_9.rst` |
 | Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); build of `top_route_2`: 0 overflow (16.11%), detailed route clean in 16 passes; build of `top_route_5`: detailed route clean in 12 passes (1 h 39 min at 14 threads, 29.0 GB) | `runs/closure_8.rst`, `runs/top_route_1.rst`, `runs/top_route_2.rst` |
@@ -40,7 +40,7 @@ Partition figures come from the build of `bank_route_4` and its recorded run, wh
 | Same-word atomic every cycle, response within 6 cycles | 6 cycles in the partition | 6 cycles (11 from port head to response) | bench `test=latency` |
 | Coverage, lines and branches | 90% | 97.4% and 95.8% (partition, recorded run of `bank_route_4`); 98.0% and 96.6% (top, `--only design,bench,coverage,mutants`) | sign-off `coverage` |
 | Mutants | survivors get better tests | partition 30 of 30, control 19 of 20; top 30 of 30, control 20 of 20 | sign-off `mutants` |
-| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top (build of `top_route_5`): 8 chains of 6,672 to 6,681 flops (1,264 or 1,265 in the top's own segments), every bit checked, pass; DR-11 capture with partition 0's root gate held low: 497 of 5,411 flops behind it differ | `make scan-sim-bank`, `make scan-sim-top` |
+| Scan shift through every chain | every bit | partition: 8 chains of 676 or 677 flops, pass, DR-11 capture shown (17 of 41 flops differ); top (builds of `top_route_5` and `top_route_6`): 8 chains of 6,672 to 6,681 flops (1,264 or 1,265 in the top's own segments), every bit checked, pass; DR-11 capture with partition 0's root gate held low: 497 of 5,411 flops behind it differ | `make scan-sim-bank`, `make scan-sim-top` |
 | Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks, `bank_route_4`, and again on its rebuilds at commits 6289fb9 and 47066aa); top PASS (29 checks, build of `top_route_6`, whole run); release 1.0 from a clean `make signoff` not run | `runs/signoff.csv`, `runs/closure_9.rst` |
 | Power at full load, all levels | reported | 298.3 mW (sign-off `power`, build of `top_route_6`: workload activity of the bench, each partition with the 30.71 mW of its own run, SRAM powers of the specification; estimate); 223.9 mW by `make power` on the final netlists of `top_route_6` (standard cells 169.6 mW, SRAMs 54.3 mW; estimate) | `runs/signoff.csv`, `runs/closure_9.rst` |
 
@@ -55,7 +55,7 @@ The open items, in order:
 3. Clock balance at the top: the partitions' registers are about 55 ps apart between banks 0, 1, 4 and 5 and banks 2, 3, 6 and 7 at SS (`make clocks` on `top_route_4`), because the routed trunk's west half detours around the west spine's wiring on M6 and M7.
 4. Detailed routing of the top: 1 h 28 min at 14 threads on this machine for `top_route_6` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
 5. The flow's timing against sign-off at the top: its final report still times the ports against the reference register fixed before routing (`runs/closure_8.rst`, `runs/closure_5.rst`).
-6. Hand-off views of both levels from the signed-off databases (`make views` has not run on a routed top since `top_route_2`), `make clocks` and `make scan-sim-top` on `top_route_6` (both passed on `top_route_5`, whose layout differs only in the threshold voltage of 340 cells), and release 1.0 from one `make signoff` on a clean checkout.
+6. Hand-off views of both levels from the signed-off databases (`make views` has not run on a routed top since `top_route_2`), and release 1.0 from one `make signoff` on a clean checkout.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
