@@ -713,8 +713,8 @@ West response registers, 4 x 169                        676
 Output buffers, 4 x 7 x 168 with pointers               4,740
 Event registers and poison flags                        208
 Control registers and event transfer                    213
-Scrub timer, injection, column reset and clock control  312
-Total                                                   10,351
+Scrub timer, injection and clock control                304
+Total                                                   10,343
 ======================================================  ======
 
 The first synthesis counted 23,512 cells (5,411 flops) for the partition at
