@@ -13,9 +13,13 @@
 #     unless a cell's hold slack is under 10 ps, which leaves a swap that slows hold by a few ps clear of zero;
 #   - hold: the SLVT and LVT cells of the data path of each path whose hold slack is under 3 ps get their next
 #     slower twin (SLVT to LVT, LVT to RVT), unless a cell's setup slack is under 30 ps.
-#   Up to three rounds each. Paths are held as objects only until the round's swaps start, since OpenSTA's path
-#   objects do not survive a change of the netlist; cells and pins are held as the timer's objects, since the flat
-#   database's names hold the '/' of the modules and cannot be looked up by name.
+#   Up to three rounds each, with the design timed anew after each round. Within a round, each guard slack is read
+#   incrementally after the round's earlier swaps, so that two swaps on one path are not both passed on one
+#   reading (read before the round's first swap instead, the guards let setup fall to -40.9 ps on the build of run
+#   top_route_6). Those readings can be wrong on paths to and from the ports (see retime below); the next round
+#   and sign-off read them anew. Paths are held as objects only until the round's swaps start, since OpenSTA's
+#   path objects do not survive a change of the netlist; cells and pins are held as the timer's objects, since the
+#   flat database's names hold the '/' of the modules and cannot be looked up by name.
 # apply: the swaps applied to the routed database that the route stage wrote (ECO_IN), which keeps its modules,
 #   and written as ECO_OUT.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -167,6 +171,11 @@ proc data_cells {path_end} {
   return $cells
 }
 
+# The whole design is timed anew after each round of swaps. The incremental update after a swap does not follow
+# the input and output delays that count from a reference register: on the build of run top_route_6 the summary
+# after the swaps read setup -1,697 ps where timing anew read +7.83 ps, as a fresh session did.
+proc retime {} { sta::delays_invalid }
+
 # slew: every pin of every cell within the margin of the limit at either corner
 set slew_swapped 0
 set cells [get_cells *]
@@ -183,6 +192,7 @@ foreach pin [get_pins -of_objects $cells] {
   }
 }
 foreach cell $drivers { incr slew_swapped [swap_vt $cell SL "slew"] }
+retime
 puts "eco_top.tcl: slew: [llength $drivers] drivers, $slew_swapped swapped"
 
 # Rounds of swaps on the paths under a target slack. Setup (max): the LVT and RVT cells go to SLVT, unless a cell's
@@ -212,6 +222,7 @@ proc swap_rounds {delay target guard count} {
       incr swapped [swap_vt $cell $vt [format "%s path, %s slack %.1f ps" $delay $other $slack]]
     }
     if {$swapped == $before} break
+    retime
   }
   return $swapped
 }
