@@ -218,18 +218,20 @@ figures were recorded for the build of run top_route_4. The worst port
 register there is ``u_port_in_lcl0.ready_q``, and sign-off's ``clocks`` check
 met its port register skew limit. The means that the budgets count from are
 measured by the constraints themselves on sign-off's extraction, midway
-between the early and late arrival (``scripts/views.sh``). ``make views`` has
-not been run on this build, so these means are not measured for it.
+between the early and late arrival (``scripts/views.sh``). On the build of run
+top_route_6, ``make views`` measured them at 725.2 ps (slow), 555.4 ps
+(typical) and 461.3 ps (fast) for ``core_clk``, and 669.8, 477.4 and 368.2 ps
+for ``ctrl_clk``.
 
 The timing models also give the insertion delay at ``clk`` as
-``min_clock_tree_path`` and ``max_clock_tree_path``. The models of the build
-of run top_route_4 have not been written. For the rising edge the top's models
-of the build of run top_route_2 gave 668.1 to 880.4 ps at the slow corner and
-507.8 to 691.9 ps at typical. The fast model of that build gave 417.0 to
-422.8 ps, a spread of 6 ps, where the clock pins of the top's registers and
-partitions spanned 330.1 to 615.2 ps in a session of the same corner. That
-difference is not traced (see Open items), so the fast model's insertion delay
-must not be used.
+``min_clock_tree_path`` and ``max_clock_tree_path``. For the rising edge the
+top's models of the build of run top_route_6 give 406.8 to 852.3 ps at the
+slow corner, 486.0 to 663.0 ps at typical and 401.5 to 558.9 ps at the fast
+corner. The typical minimum lies above the slow one, which is not traced (see
+Open items), so the minima must not be used for balancing. On the build of run
+top_route_2 the fast model gave 417.0 to 422.8 ps, a spread of 6 ps, where the
+clock pins of the top's registers and partitions spanned 330.1 to 615.2 ps;
+the models of top_route_6 do not show that narrow spread.
 
 At the slow corner the partitions' registers lie at 718.7 to 789.8 ps against
 the top's mean of 751.6 ps, and banks 0, 1, 4 and 5 are clocked about 55 ps
@@ -240,9 +242,10 @@ top_route_2 the west half's partitions were clocked 82 ps after the east
 half's. Since commit f88a379 the trunk's nets are routed on M6 and M7 under a
 rule of twice the spacing, and the tree above the leaves starts at M6.
 
-The partition's own model gives 203.9 to 267.3 ps at the slow corner, 154.6
-to 205.9 ps at typical and 127.1 to 172.7 ps at the fast corner (``make
-views`` on the build of run bank_route_2). On the signed-off build of run
+The partition's own model gives 211.3 to 273.5 ps at the slow corner, 159.9
+to 213.8 ps at typical and 131.2 to 181.4 ps at the fast corner (``make
+views`` on the signed-off build of run bank_route_4; its mean clock arrivals
+there are 262.9, 196.7 and 160.4 ps). On the signed-off build of run
 bank_route_4 its registers on port paths lie within 21.2 ps (SS) and 16.1 ps
 (FF) of its mean of 286.3 and 173.7 ps (``make bank-clocks``), and sign-off's
 ``clocks`` check reads 23.9 ps.
@@ -396,7 +399,8 @@ Hand-off views
 ==============
 
 ``make views`` writes one folder per level under ``build/views``, each with a
-short README, in 18 sessions of one corner each (about 25 minutes). Its
+short README, in 18 sessions of one corner each (11 minutes for both levels
+on the build of run top_route_6, on 15 cores). Its
 prerequisites are both levels' final stages. It takes the parasitics of the
 last sign-off run on the same database, so it must run after ``signoff run``
 at both levels. It refuses them when sign-off's report records another
@@ -441,8 +445,9 @@ resolved files need no procedure. Each is written by ``write_sdc`` in a
 session of its corner with the level's netlist and SPEF, and names the pin
 that the procedure chose there. On the build of run top_route_2 these
 sessions read the worst slacks of that build's sign-off run (setup -16.7 ps at
-the slow corner and hold -109.7 ps at the fast corner, func mode). ``make
-views`` has not been run on the build of run top_route_4.
+the slow corner and hold -109.7 ps at the fast corner, func mode). On the
+signed-off build of run top_route_6 they read setup +16.31 ps at the slow
+corner and hold +3.03 ps at the fast corner in the func mode, as sign-off did.
 
 
 Open items
@@ -457,12 +462,8 @@ Item                                Figure                                      
 ==================================  =========================================================  ======================
 Clock balance of the partitions     Banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3,    open
                                     6 and 7 at the slow corner (``make clocks``)
-Clock figures of the hand-off       ``make views`` not run, so the means that the budgets      open
-views                               count from and the models' insertion delay are not
-                                    measured on this build
-Clock-tree path of the fast model   417.0 to 422.8 ps against register arrivals of 330.1 to    open
-                                    615.2 ps at the same corner, measured on the build of
-                                    run top_route_2 only
+Minimum clock-tree path of the      486.0 ps at typical against 406.8 ps at the slow corner    open
+top's models                        (rising edge); not traced
 AXI timing in the top's model       No arcs on ``axi_*`` and ``ctrl_rst_n``                    open
 Monitor signals                     No port or channel reserved through the block              open
 ==================================  =========================================================  ======================

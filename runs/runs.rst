@@ -31,6 +31,7 @@ top_grt_5         knoll_smem  d2a7680  hold stage, stopped         +0.30     n/a
 top_route_5       knoll_smem  76efbf5  GDS, whole sign-off         -2.6      -2.6    +3.0 ps   0         0      hold, slew and flat timing met
 bank_route_4 (r)  smem_bank   47066aa  rebuild, whole sign-off     +12.4     0       +3.0 ps   0         0      same as bank_route_4 (PASS)
 top_route_6       knoll_smem  47066aa  GDS, whole sign-off (PASS)  +16.3     0       +2.5 ps   0         0      layout of top_route_5, 340 Vt swaps
+top_swaps_t2      knoll_smem  7e84b65  ECO swaps session only      +7.83     0       n/a       n/a       n/a    swaps equal top_route_6's
 ================  ==========  =======  ==========================  ========  ======  ========  ========  =====  ===============================
 
 The value in parentheses is the worst setup slack. Slacks of bank_route_1 and
@@ -39,6 +40,6 @@ parasitics); the others are the flow's own (top_route_1: setup from the flow's
 final report, hold from global route; top_route_2: sign-off's, whole run). Records:
 ``bank_synthesis_lanes.rst``, ``bank_place_1.rst``, ``top_place_1.rst``,
 ``bank_scan_1.rst``, ``bank_route_1.rst``, ``top_cts_1.rst``, ``top_cts_2.rst``, ``bank_route_2.rst``,
-``top_route_1.rst``, ``top_route_2.rst``, ``closure_3.rst`` (bank_route_3 and top_grt_3), ``closure_4.rst`` (bank_route_4 and top_route_3 to its GDS), ``closure_5.rst`` (sign-off of top_route_3, whose row now holds sign-off's slacks, and the ECO stage with new cells), ``closure_6.rst`` (top_eco_1: the ECO's detailed route, its open nets and the reroute step; hold is the functional session's own; top_eco_2: the ECO's full route, the supply connection and its whole sign-off, whose slacks the row holds), ``closure_7.rst`` (the repairs moved before detailed routing, the Vt-swap ECO, the rebuild of the partition on a new machine and top_route_4 with its whole sign-off, whose slacks the row holds), ``closure_8.rst`` (the causes of top_route_4's two misses, the stopped hold stage of top_grt_5, whose row holds global-route figures, and top_route_5), ``closure_9.rst`` (the ECO's port budgets, the rebuild of both levels on a new machine and top_route_6 with its whole sign-off, power and drop at 1.25 times full load), the early drop
+``top_route_1.rst``, ``top_route_2.rst``, ``closure_3.rst`` (bank_route_3 and top_grt_3), ``closure_4.rst`` (bank_route_4 and top_route_3 to its GDS), ``closure_5.rst`` (sign-off of top_route_3, whose row now holds sign-off's slacks, and the ECO stage with new cells), ``closure_6.rst`` (top_eco_1: the ECO's detailed route, its open nets and the reroute step; hold is the functional session's own; top_eco_2: the ECO's full route, the supply connection and its whole sign-off, whose slacks the row holds), ``closure_7.rst`` (the repairs moved before detailed routing, the Vt-swap ECO, the rebuild of the partition on a new machine and top_route_4 with its whole sign-off, whose slacks the row holds), ``closure_8.rst`` (the causes of top_route_4's two misses, the stopped hold stage of top_grt_5, whose row holds global-route figures, and top_route_5), ``closure_9.rst`` (the ECO's port budgets, the rebuild of both levels on a new machine and top_route_6 with its whole sign-off, power and drop at 1.25 times full load), ``closure_10.rst`` (the swaps session timed anew after each round, whose row holds the session's own reading of the swapped layout, and the hand-off views of top_route_6), the early drop
 run of the top grid in ``top_ir_early_1.rst``, and the flat power estimates of
 the three workloads in ``power_flat_1.rst``, ``power_flat_2.rst`` (method from RTL activity, top before routing) and ``power_flat_3.rst`` (final databases of top_route_4, with the drop at 1.25 times full load).

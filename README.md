@@ -12,9 +12,9 @@ Both levels pass sign-off on the build of `top_route_6` (below); release 1.0 fro
 
 The partition `smem_bank` is signed off: its whole `signoff run --record`, on its rebuild from synthesis with the freeze's outline and the inputs of the commit that records it (row `bank_route_4`), gave SIGNOFF PASS with 28 checks (DRC, LVS, gatesim 22 of 22, electrical and IR among them; figures in `runs/signoff.csv`, record in `runs/closure_4.rst`). Rebuilt from synthesis on this machine with the inputs of commit 6289fb9 (the partition's own inputs unchanged), it came out the same (206,779 um of wire), and a whole `signoff run --record` on it gave SIGNOFF PASS with 28 checks and the same figures (`runs/closure_7.rst`).
 
-The top `knoll_smem` passes sign-off: on the build of `top_route_6` (`runs/closure_9.rst`), a rebuild of both levels from synthesis on this machine with the inputs of commit 47066aa, its whole `signoff run --record` gave SIGNOFF PASS with 29 checks (DRC, LVS, routing, grid, clocks, electrical, ir, gatesim 24 of 24 and slack among them), and the partition's whole run on the same rebuild gave SIGNOFF PASS with 28 checks and the figures of `bank_route_4`. The layout up to detailed routing is that of `top_route_5` (the same 1,498,599 um of wire). Every repair that needs new cells is made before detailed routing (`scripts/hold_repair.tcl`), and the ECO after routing only swaps cells for twins of another threshold voltage (`scripts/eco_top.tcl`). The ECO now reads the flow's constraints after the extracted parasitics, so that each port budget counts from the register nearest the routed mean clock arrival, as in sign-off; it took the path from `rmt_req_valid` that missed setup by 2.6 ps on `top_route_5` to +16.3 ps worst setup at SS. `signoff/pending` is empty.
+The top `knoll_smem` passes sign-off: on the build of `top_route_6` (`runs/closure_9.rst`), a rebuild of both levels from synthesis on this machine with the inputs of commit 47066aa, its whole `signoff run --record` gave SIGNOFF PASS with 29 checks (DRC, LVS, routing, grid, clocks, electrical, ir, gatesim 24 of 24 and slack among them), and the partition's whole run on the same rebuild gave SIGNOFF PASS with 28 checks and the figures of `bank_route_4`. The layout up to detailed routing is that of `top_route_5` (the same 1,498,599 um of wire). Every repair that needs new cells is made before detailed routing (`scripts/hold_repair.tcl`), and the ECO after routing only swaps cells for twins of another threshold voltage (`scripts/eco_top.tcl`). The ECO now reads the flow's constraints after the extracted parasitics, so that each port budget counts from the register nearest the routed mean clock arrival, as in sign-off; it took the path from `rmt_req_valid` that missed setup by 2.6 ps on `top_route_5` to +16.3 ps worst setup at SS. Since commit 7e84b65 the ECO's swaps session times the design anew after each round of swaps, since its incremental update misread the paths whose port delays count from a reference register; on the layout of `top_route_6` it chose the same 340 swaps, so that build stands for the present inputs (`runs/closure_10.rst`). `make views` wrote the hand-off views of both levels from the signed-off final databases of `top_route_6` and the partition, with sign-off's parasitics (`runs/closure_10.rst`). `signoff/pending` is empty.
 
-Partition figures come from the build of `bank_route_4` and its recorded run, which the rebuilds repeated; top figures from the build of `top_route_6` (inputs of commit 47066aa) where a row names it, otherwise from `top_route_5` (commit 76efbf5), `top_route_4` (commit 9ede761) or earlier builds as the row says; the power and drop at 1.25 times full load from `make power` and `make ir-125` on the final databases of `top_route_6` and the partition (`runs/closure_9.rst`).
+Partition figures come from the build of `bank_route_4` and its recorded run, which the rebuilds repeated; top figures from the build of `top_route_6` (inputs of commit 47066aa, which the inputs of commit 7e84b65 and later reproduce) where a row names it, otherwise from `top_route_5` (commit 76efbf5), `top_route_4` (commit 9ede761) or earlier builds as the row says; the power and drop at 1.25 times full load from `make power` and `make ir-125` on the final databases of `top_route_6` and the partition (`runs/closure_9.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,12 +50,12 @@ Since commit c8d4a66 the top's flow is laid out against the routed partition's v
 
 The open items, in order:
 
-1. The ECO's swaps session reads timing incrementally after each swap, and on `top_route_6` its summary after the swaps read setup -1,697 ps where a fresh session on the swapped layout read +7.83 ps: the incremental update does not follow the input delays that count from a reference register. It is to time anew after each round (`runs/closure_9.rst`).
+1. The ECO's swaps session still reads each guard slack within a round incrementally, after the round's earlier swaps, and those readings can be wrong on paths to and from the ports; the session times the design anew after each round, and reading the guards once before a round let setup fall to -40.9 ps (`runs/closure_10.rst`).
 2. The hold stage's common repair stopped at its buffer bound of 10% on `top_route_5` (6,077 buffers, `u_port_out_lcl0` left at -7.5 ps on global-route parasitics, which the second repair then took); the bound or the order of the repairs is to be set so that the common repair ends on its own.
 3. Clock balance at the top: the partitions' registers are about 55 ps apart between banks 0, 1, 4 and 5 and banks 2, 3, 6 and 7 at SS (`make clocks` on `top_route_4`), because the routed trunk's west half detours around the west spine's wiring on M6 and M7.
 4. Detailed routing of the top: 1 h 28 min at 14 threads on this machine for `top_route_6` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
 5. The flow's timing against sign-off at the top: its final report still times the ports against the reference register fixed before routing (`runs/closure_8.rst`, `runs/closure_5.rst`).
-6. Hand-off views of both levels from the signed-off databases (`make views` has not run on a routed top since `top_route_2`), and release 1.0 from one `make signoff` on a clean checkout.
+6. Release 1.0 from one `make signoff` on a clean checkout (about 5 hours on this machine) has not run.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
