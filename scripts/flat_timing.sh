@@ -18,7 +18,7 @@ session() {
   local mode=$1 corner=$2
   local top_spef=FLAT_TOP_SPEF_${corner^^}
   local bank_spef=FLAT_BANK_SPEF_${corner^^}
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=constraints/knoll_smem.$mode.sdc \
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=${FLAT_SDC_DIR:-constraints}/knoll_smem.$mode.sdc \
     FLAT_TOP_SPEF=${!top_spef:-} FLAT_BANK_SPEF=${!bank_spef:-} \
     sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
 }

@@ -251,7 +251,41 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# Paths inside the partitions, from a register of a partition copy to an endpoint of the same copy, in the flat
+# context: the copy's clock pin sees the top's tree, slew and common path, which its own sign-off does not. The
+# worst path to each endpoint is taken; where that path crosses the partition pins instead, the checks above cover
+# it, and the inside paths to that endpoint have at least its slack.
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 10000000 -endpoint_path_count 1]
+  set inside {}
+  set failing {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(u_bank\d+)/} $start -> start_bank] || ![regexp {^(u_bank\d+)/} $end -> end_bank]
+        || $start_bank ne $end_bank} continue
+    lappend inside $path
+    if {[get_property $path slack] < 0} {
+      lappend failing [format "%.1f %s" [get_property $path slack] $end]
+    }
+  }
+  if {![llength $inside]} {
+    stop "no constrained $check path runs inside a partition"
+  }
+  set worst [lindex $inside 0]
+  set slack($check,inside) [get_property $worst slack]
+  puts [format "%s inside: worst slack %.1f ps, %d endpoints, %d failing, %s -> %s" $check $slack($check,inside) \
+    [llength $inside] [llength $failing] [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
+  if {[llength $failing]} {
+    show "failing $check endpoints, paths inside the partitions" $failing
+    puts "FAIL: [llength $failing] $check endpoints have negative slack on paths inside the partitions"
+    set miss 1
+  }
+}
+
 puts "elapsed: [expr {[clock seconds] - $started}] s"
-puts [format "flat %s %s: setup into %.1f out %.1f, hold into %.1f out %.1f ps: %s" $mode $corner \
-  $slack(setup,into) $slack(setup,out) $slack(hold,into) $slack(hold,out) [expr {$miss ? "FAIL" : "PASS"}]]
+puts [format "flat %s %s: setup into %.1f out %.1f inside %.1f, hold into %.1f out %.1f inside %.1f ps: %s" \
+  $mode $corner $slack(setup,into) $slack(setup,out) $slack(setup,inside) $slack(hold,into) $slack(hold,out) \
+  $slack(hold,inside) [expr {$miss ? "FAIL" : "PASS"}]]
 exit $miss

@@ -27,12 +27,13 @@ flat_bad = rm -rf $(flat_dir)/bad/$(1) && \
 		bash scripts/flat_timing.sh > $(flat_dir)/bad/$(1).log 2>&1; then \
 		cat $(flat_dir)/bad/$(1).log; echo "flat timing accepted $(1)"; false; \
 	elif grep -q "^FAIL: .*$(3)" $(flat_dir)/bad/$(1)/func_slow.log; then \
-		echo "$(1): $$(grep -m 1 '^FAIL: ' $(flat_dir)/bad/$(1)/func_slow.log)"; \
+		echo "$(1): $$(grep -m 1 "^FAIL: .*$(3)" $(flat_dir)/bad/$(1)/func_slow.log)"; \
 	else \
 		cat $(flat_dir)/bad/$(1).log; echo "flat timing rejected $(1) for another reason"; false; \
 	fi
 
-# a missing partition SPEF, and a partition netlist with a net cut
+# a missing partition SPEF, a partition netlist with a net cut, and constraints with a hold uncertainty that the
+# paths inside the partitions miss
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	@mkdir -p $(flat_dir)/bad
@@ -43,6 +44,8 @@ flat-timing-bad:
 		echo "tests/cases/flat_bank_cut.sed cut nothing in $(FLAT_BANK_NETLIST)"; false; \
 	fi
 	@$(call flat_bad,net_cut,FLAT_BANK_NETLIST=$(flat_dir)/bad/smem_bank_cut.v,load pins have no driver)
+	@sed -f tests/cases/flat_hold_spoil.sed constraints/$(top).func.sdc > $(flat_dir)/bad/$(top).func.sdc
+	@$(call flat_bad,hold_spoiled,FLAT_SDC_DIR=$(flat_dir)/bad,hold endpoints have negative slack on paths inside the partitions)
 
 # cell counts, SLVT share, partition utilization and die sizes of both levels
 SIZE_TOP_ODB ?= $(call results,$(top))/6_final.odb
