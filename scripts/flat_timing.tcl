@@ -217,6 +217,30 @@ if {[string trim $setup_log] ne ""} {
   stop "registers without a clock or endpoints without a constraint"
 }
 
+# Judges one set of paths, the worst to each endpoint, sorted by slack: records the worst slack as slack(CHECK,SIDE),
+# prints the worst path and the failing endpoints, and marks a miss for any negative slack.
+proc judge {check side paths where} {
+  if {![llength $paths]} {
+    stop "no constrained $check path runs $where"
+  }
+  set worst [lindex $paths 0]
+  set ::slack($check,$side) [get_property $worst slack]
+  set failing {}
+  foreach path $paths {
+    if {[get_property $path slack] < 0} {
+      lappend failing [format "%.1f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  puts [format "%s %s: worst slack %.1f ps, %d endpoints, %d failing, %s -> %s" $check $side $::slack($check,$side) \
+    [llength $paths] [llength $failing] [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
+  if {[llength $failing]} {
+    show "failing $check endpoints, paths $where" $failing
+    puts "FAIL: [llength $failing] $check endpoints have negative slack on paths $where"
+    set ::miss 1
+  }
+}
+
 # paths across the partition pins
 set boundary(into) [get_pins -of_objects $banks -filter "direction == input"]
 set boundary(out) [get_pins -of_objects $banks -filter "direction == output"]
@@ -225,27 +249,8 @@ set crossing(out) "out of the partitions"
 set miss 0
 foreach {check delay} {setup max hold min} {
   foreach side {into out} {
-    set paths [find_timing_paths -through $boundary($side) -path_delay $delay -sort_by_slack \
-      -group_path_count 100000 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      stop "no constrained $check path runs $crossing($side)"
-    }
-    set worst [lindex $paths 0]
-    set slack($check,$side) [get_property $worst slack]
-    set failing {}
-    foreach path $paths {
-      if {[get_property $path slack] < 0} {
-        lappend failing [format "%.1f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-      }
-    }
-    puts [format "%s %s: worst slack %.1f ps, %d endpoints, %d failing, %s -> %s" $check $side $slack($check,$side) \
-      [llength $paths] [llength $failing] [get_full_name [get_property $worst startpoint]] \
-      [get_full_name [get_property $worst endpoint]]]
-    if {[llength $failing]} {
-      show "failing $check endpoints, paths $crossing($side)" $failing
-      puts "FAIL: [llength $failing] $check endpoints have negative slack on paths $crossing($side)"
-      set miss 1
-    }
+    judge $check $side [find_timing_paths -through $boundary($side) -path_delay $delay -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1] $crossing($side)
     report_checks -through $boundary($side) -path_delay $delay -sort_by_slack -group_path_count 1 \
       -format full_clock_expanded -fields {slew capacitance input_pin}
   }
@@ -256,32 +261,15 @@ foreach {check delay} {setup max hold min} {
 # worst path to each endpoint is taken; where that path crosses the partition pins instead, the checks above cover
 # it, and the inside paths to that endpoint have at least its slack.
 foreach {check delay} {setup max hold min} {
-  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 10000000 -endpoint_path_count 1]
   set inside {}
-  set failing {}
-  foreach path $paths {
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    if {![regexp {^(u_bank\d+)/} $start -> start_bank] || ![regexp {^(u_bank\d+)/} $end -> end_bank]
-        || $start_bank ne $end_bank} continue
-    lappend inside $path
-    if {[get_property $path slack] < 0} {
-      lappend failing [format "%.1f %s" [get_property $path slack] $end]
+  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 10000000 -endpoint_path_count 1] {
+    if {[regexp {^(u_bank\d+)/} [get_full_name [get_property $path startpoint]] -> start_bank]
+        && [regexp {^(u_bank\d+)/} [get_full_name [get_property $path endpoint]] -> end_bank]
+        && $start_bank eq $end_bank} {
+      lappend inside $path
     }
   }
-  if {![llength $inside]} {
-    stop "no constrained $check path runs inside a partition"
-  }
-  set worst [lindex $inside 0]
-  set slack($check,inside) [get_property $worst slack]
-  puts [format "%s inside: worst slack %.1f ps, %d endpoints, %d failing, %s -> %s" $check $slack($check,inside) \
-    [llength $inside] [llength $failing] [get_full_name [get_property $worst startpoint]] \
-    [get_full_name [get_property $worst endpoint]]]
-  if {[llength $failing]} {
-    show "failing $check endpoints, paths inside the partitions" $failing
-    puts "FAIL: [llength $failing] $check endpoints have negative slack on paths inside the partitions"
-    set miss 1
-  }
+  judge $check inside $inside "inside the partitions"
 }
 
 puts "elapsed: [expr {[clock seconds] - $started}] s"
