@@ -13,9 +13,10 @@ Knoll-SMEM specification.
 Both levels pass sign-off on the build of run top_route_6 (commit 47066aa),
 whose layout is that of run top_route_5 with other threshold voltages on 340
 cells, and on the partition of run bank_route_4 built again with it. Unless a
-row names another run, the figures below come from the build of run
-top_route_4 (commit 9ede761) and its whole sign-off run, whose layout differs
-from top_route_6 in the hold stage's buffers and what followed from them.
+row or paragraph names another run, the figures below come from the build of
+run top_route_6 and its whole sign-off run; some still come from the build of
+run top_route_4 (commit 9ede761), whose layout differs from top_route_6 in the
+hold stage's buffers and what followed from them, and say so.
 Partition figures come from run bank_route_4, whose sign-off passes, as does
 that of its rebuild at commit 6289fb9.
 
@@ -159,7 +160,7 @@ Both levels     3% at 1.25 times   VDD 2.40% (16.81 mV), VSS 2.32% (16.21 mV)   
                                    each net every 21.6 µm
 ==============  =================  ============================================  ================================
 
-At 1.25 times full load the top's worst drop is 12.60 mV on VDD and 11.80 mV
+At 1.25 times full load the top's worst drop is 14.20 mV on VDD and 13.60 mV
 on VSS. The partition copy whose supply pins see the most drop (``u_bank3``
 on VDD, ``u_bank4`` on VSS) adds 2.61 mV of its own on each rail. The map of
 the top's drop at that load is ``runs/knoll_smem_ir_125.png``. The drop is
@@ -205,18 +206,22 @@ Corner    Top registers              Port registers,  Mean that the    Mean on
           (clock report)             largest offset   budgets count    ``ctrl_clk``
                                      from the mean    from
 ========  =========================  ===============  ===============  ===============
-slow      689.0 to 920.6 ps,         60.3 ps          not run          not run
-          mean 751.6 ps
-typical   not run                    not run          not run          not run
-fast      not recorded               not recorded     not run          not run
+slow      691.1 to 905.7 ps,         55.9 ps          725.2 ps         669.8 ps
+          mean 756.9 ps
+typical   not run                    not run          555.4 ps         477.4 ps
+fast      388.8 to 591.7 ps,         87.5 ps (see     461.3 ps         368.2 ps
+          mean 477.1 ps              below)
 ========  =========================  ===============  ===============  ===============
 
 The clock report (``make clocks``) takes every register and adds the
 partition's own mean insertion at each partition pin, with the flow's
-extraction. It covers the slow and fast corners, and only its slow-corner
-figures were recorded for the build of run top_route_4. The worst port
-register there is ``u_port_in_lcl0.ready_q``, and sign-off's ``clocks`` check
-met its port register skew limit. The means that the budgets count from are
+extraction. It covers the slow and fast corners; the figures above are of the
+build of run top_route_6, whose clock tree is that of top_route_5. At the fast
+corner the report puts the control clock's AXI registers 87.5 ps from the
+core clock's port-register mean, where sign-off times them against the control
+clock's own mean; sign-off's ``clocks`` check met its port register skew limit
+on this build. On the build of run top_route_4 the slow-corner figures were
+689.0 to 920.6 ps (mean 751.6 ps) with 60.3 ps of port register skew. The means that the budgets count from are
 measured by the constraints themselves on sign-off's extraction, midway
 between the early and late arrival (``scripts/views.sh``). On the build of run
 top_route_6, ``make views`` measured them at 725.2 ps (slow), 555.4 ps
@@ -335,19 +340,15 @@ data inverts at every flop of a chain.
 =================================  ============================================  ===================================
 Item                               Figure                                        Run
 =================================  ============================================  ===================================
-Shift of every chain, every bit    pass, 8 chains                                ``make scan-sim-top``, top_route_4
-Capture with partition 0's root    497 of the 5,411 flops behind it differ       ``make scan-sim-top``, top_route_4
+Shift of every chain, every bit    pass, 8 chains                                ``make scan-sim-top``, top_route_6
+Capture with partition 0's root    497 of the 5,411 flops behind it differ       ``make scan-sim-top``, top_route_6
 gate held low
-Chain length                       6,672 to 6,681 flops                          ``make scan-sim-top``, top_route_2
-                                                                                 and top_eco_2
-Top segment                        1,264 or 1,265 flops                          ``make scan-sim-top``, top_route_2
+Chain length                       6,672 to 6,681 flops                          ``make scan-sim-top``, top_route_6
+Top segment                        1,264 or 1,265 flops                          ``make scan-sim-top``, top_route_6
 Partition segment                  676 or 677 flops in each of the eight         ``make scan-sim-top``, top_route_2,
                                    partitions                                    and ``make scan-sim-bank``,
                                                                                  bank_route_1
 =================================  ============================================  ===================================
-
-The run of ``make scan-sim-top`` on the build of run top_route_4 recorded no
-chain lengths.
 
 
 Power
@@ -355,8 +356,8 @@ Power
 
 The three workloads are defined in the Knoll-SMEM specification, Workloads,
 together with the method of the flat analysis. The figures below come from
-``make power`` on the final netlists of the build of run top_route_4 and of
-the partition's rebuild of run bank_route_4 (run power_flat_3), at the typical
+``make power`` on the final netlists of the build of run top_route_6 and of
+the partition's rebuild of run bank_route_4 (``closure_9.rst``), at the typical
 corner with the parasitics of each level's own whole sign-off run and the
 activity of an RTL simulation of each workload. Standard-cell power is the
 total less the SRAMs. Every figure is an estimate, because the SRAMs are taken
@@ -367,10 +368,10 @@ transitions of the cells around them, is typical only.
 Workload    Top cells  Partitions  All cells  SRAMs    Total    Run
             (mW)       (mW)        (mW)       (mW)     (mW)
 ==========  =========  ==========  =========  =======  =======  =================================
-Full load   65.32      104.00      169.32     54.27    223.60   power_flat_3
-One port    20.78      32.42       53.20      17.20    70.40    power_flat_3
-Idle        3.87       0.99        4.86       4.85     9.71     power_flat_3
-Full load                                              297.9    sign-off ``power``, top_route_4
+Full load   65.58      104.00      169.58     54.27    223.85   top_route_6
+One port    20.89      32.42       53.31      17.20    70.51    top_route_6
+Idle        4.06       0.99        5.05       4.85     9.90     top_route_6
+Full load                                              298.3    sign-off ``power``, top_route_6
 ==========  =========  ==========  =========  =======  =======  =================================
 
 SRAM power is weighted by each macro's enable activity in the window (49.87%
@@ -382,17 +383,18 @@ is not comparable with the flat analysis and gives no ratio.
 ==============================  ==========  ========  ============
 Standard-cell power             Limit       Figure    Run
 ==============================  ==========  ========  ============
-Idle against full load          15%         2.87%     power_flat_3
-One port against full load      40%         31.42%    power_flat_3
+Idle against full load          15%         2.98%     top_route_6
+One port against full load      40%         31.44%    top_route_6
 ==============================  ==========  ========  ============
 
-In idle the clock tree and clock gates take 3.13 mW (64.3%) of the 4.86 mW of
+In idle the clock tree and clock gates take 3.33 mW (65.9%) of the 5.05 mW of
 standard-cell power, most of it in the top's ungated tree, and leakage takes
-1.06 mW (21.8%). The eight partition root gates are open in 1.13 to 1.20% of
+1.05 mW (20.8%). The eight partition root gates are open in 1.13 to 1.20% of
 idle cycles, for the scrub at its reset rate. Of the 53,401 register clock
-pins, 98.8% are gated in idle, and 615 are clocked every cycle. The buffers
-that the committed flow's hold stage adds beyond the build of run top_route_4
-are not in these figures.
+pins, 98.8% are gated in idle,
+and 615 are clocked every cycle. On the build of run top_route_4 (run
+power_flat_3) the figures were 169.32 mW at full load, 2.87% in idle and
+31.42% with one port.
 
 
 Hand-off views

@@ -59,3 +59,27 @@ partition with an empty parasitics folder) failed as it must, naming the three
 missing SPEF inputs and every view that needs them.
 
 Not run here: release 1.0 from one ``make signoff`` on a clean checkout.
+
+Flat timing inside the partitions
+---------------------------------
+
+``make flat-timing`` checked only the paths across the partition pins. The
+paths inside each partition copy, where the copy's clock pin sees the top's
+tree, slew and common path that its own sign-off does not, went unchecked. The
+check now also takes the worst path to every endpoint of a copy that starts in
+the same copy, and fails on a negative slack. On top_route_6 (both levels'
+final netlists, sign-off's parasitics), the run's summary lines::
+
+    flat func slow: setup into 13.1 out 79.7 inside 15.2, hold into 82.7 out 19.8 inside 31.0 ps: PASS
+    flat func fast: setup into 463.0 out 501.1 inside 535.7, hold into 3.2 out 5.6 inside 3.0 ps: PASS
+    flat shift slow: setup into 5044.2 out 8829.7 inside 8765.2, hold into 81.3 out 19.8 inside 31.0 ps: PASS
+    flat shift fast: setup into 5805.0 out 9251.1 inside 9285.7, hold into 3.2 out 5.6 inside 3.0 ps: PASS
+
+The worst hold inside at FF is +3.03 ps, from ``u_bank1/u_queue/entry[816]``
+to ``u_bank1/u_pipe/p1_data[11]``, the partition's own sign-off figure
+(+3.0 ps): placed in the top, the copies lose no hold. ``make
+flat-timing-bad`` gained a case with a hold uncertainty of 60 ps on the core
+clock (``tests/cases/flat_hold_spoil.sed``), which the check rejected with
+``FAIL: 36880 hold endpoints have negative slack on paths inside the
+partitions`` (and 38 on paths out of them); the two earlier cases were
+rejected as before.

@@ -25,7 +25,7 @@ Partition figures come from the build of `bank_route_4` and its recorded run, wh
 | Hold at FF, top | met | +2.5 ps (sign-off of `top_route_6`, shift mode; functional +3.0 ps), output hold included; build of `top_route_4`: -10.8 ps on 157 of 22,261 endpoints | `runs/signoff.csv`, `runs/closure_9.rst` |
 | Top clock tree (slow) | partitions balanced to the top's registers | builds of `top_route_5` and `top_route_6`, the same figures (`make clocks`, the flow's extraction): top registers 691.1 to 905.7 ps (mean 756.9), port registers within 55.9 ps of their mean at SS (sign-off `clocks` met), partitions' registers at 717.0 to 788.1 ps, banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3, 6 and 7; at FF the report puts the control clock's AXI registers 87.5 ps from the core clock's port-register mean, which sign-off times against the control clock's own mean. Earlier builds: `runs/top_route_1.rst`, `runs/top_route_2.rst`, `runs/closure_7.rst` | `make clocks`, `runs/closure_8.rst` |
 | Partition clock tree | port registers within 5% of the period | port register skew 23.9 ps (SS) | sign-off `clocks`, `bank_route_4` |
-| Flat timing across the hierarchy | met at the partition boundaries | build of `top_route_6`, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): PASS in both modes at both corners; functional mode at SS setup into +13.1 ps, out +79.7 ps, hold into +82.7 ps, out +19.8 ps; at FF hold into +3.2 ps, out +5.6 ps (build of `top_route_4`: -0.5 and -16.4 ps) | `make flat-timing`, `runs/closure_9.rst` |
+| Flat timing across the hierarchy | met at the partition boundaries | build of `top_route_6`, both levels' final netlists with the sign-off parasitics of each (`make flat-timing`): PASS in both modes at both corners; functional mode at SS setup into +13.1 ps, out +79.7 ps, hold into +82.7 ps, out +19.8 ps; at FF hold into +3.2 ps, out +5.6 ps (build of `top_route_4`: -0.5 and -16.4 ps). Since commit 2f21b98 the paths inside the partition copies are checked too: setup +15.2 ps at SS and hold +3.0 ps at FF, the partition's own sign-off figure | `make flat-timing`, `runs/closure_9.rst`, `runs/closure_10.rst` |
 | Spine routing with the keep-out | no overflow | 0 overflow at global route (16.1% of tracks); detailed route clean in 8 passes (`top_route_1`); build of `top_route_2`: 0 overflow (16.11%), detailed route clean in 16 passes; build of `top_route_5`: detailed route clean in 12 passes (1 h 39 min at 14 threads, 29.0 GB) | `runs/closure_8.rst`, `runs/top_route_1.rst`, `runs/top_route_2.rst` |
 | Partition cells | about 23,000 | 23,643 (synthesis), 26,029 placed and routed | `runs/signoff.csv` (`bank_route_4`) |
 | Top cells | about 18,000 | 36,931 (synthesis, sign-off `size`); 52,190 routed (build of `top_route_2`) with scan, clock trunk and repair buffers; planned size corrected | `runs/bank_synthesis_lanes.rst`, `make size-figures` |
@@ -54,7 +54,7 @@ The open items, in order:
 2. The hold stage's common repair stopped at its buffer bound of 10% on `top_route_5` (6,077 buffers, `u_port_out_lcl0` left at -7.5 ps on global-route parasitics, which the second repair then took); the bound or the order of the repairs is to be set so that the common repair ends on its own.
 3. Clock balance at the top: the partitions' registers are about 55 ps apart between banks 0, 1, 4 and 5 and banks 2, 3, 6 and 7 at SS (`make clocks` on `top_route_4`), because the routed trunk's west half detours around the west spine's wiring on M6 and M7.
 4. Detailed routing of the top: 1 h 28 min at 14 threads on this machine for `top_route_6` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
-5. The flow's timing against sign-off at the top: its final report still times the ports against the reference register fixed before routing (`runs/closure_8.rst`, `runs/closure_5.rst`).
+5. The flow's timing against sign-off at the top: its final report still times the ports against the reference register fixed before routing (`runs/closure_8.rst`, `runs/closure_5.rst`). The ECO's summary after the swaps reads the routed layout with the routed reference register: setup +7.83 ps on `top_route_6`, under the flow's response-ready budgets, which are 40 ps tighter than the specification's, against sign-off's +16.3 ps (`runs/closure_10.rst`).
 6. Release 1.0 from one `make signoff` on a clean checkout (about 5 hours on this machine) has not run.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
