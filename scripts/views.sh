@@ -132,6 +132,12 @@ driver is counted once by the analysis that reads the model.
 
 $model
 
+The models' min_clock_tree_path and max_clock_tree_path at the clock port are what write_timing_model derives, and
+need not be the earliest and latest arrival at a clock pin. The model sessions read these arrivals (rising edge,
+early to late; blocks are macros and partitions, at their clock pins, before their own insertion delay):
+$(grep -h "^clock pin arrival" "$out"/logs/model_*.log 2>/dev/null | sed 's/^clock pin arrival /  /')
+Balance the clock outside the block against the mean arrivals that the resolved constraints count from.
+
 The kit has one extraction rule set, so the three SPEF files hold the same values.
 
 $level.func.sdc and $level.shift.sdc source /opt/signoff/sdc.tcl, which is part of the installed sign-off and is
@@ -154,8 +160,14 @@ for view in "${views[@]}"; do
     fail "missing or empty view $out/$view"
   fi
 done
+for corner in $corners; do
+  if ! grep -q "^clock pin arrival $corner registers: " "$out/logs/model_$corner.log" 2>/dev/null; then
+    fail "no clock pin arrivals of the registers in $out/logs/model_$corner.log"
+  fi
+done
 
 grep -h "^mean clock arrival" "$out"/logs/func_*.log 2>/dev/null
+grep -h "^clock pin arrival" "$out"/logs/model_*.log 2>/dev/null
 if [ $failed -eq 0 ]; then
   echo "views $level: ${#views[@]} files in $out"
 else
