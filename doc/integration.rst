@@ -232,8 +232,13 @@ The timing models also give the insertion delay at ``clk`` as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For the rising edge the
 top's models of the build of run top_route_6 give 406.8 to 852.3 ps at the
 slow corner, 486.0 to 663.0 ps at typical and 401.5 to 558.9 ps at the fast
-corner. The typical minimum lies above the slow one, which is not traced (see
-Open items), so the minima must not be used for balancing. On the build of run
+corner. The typical minimum lies above the slow one. The model sessions of
+``make views`` read the rising arrival at the top's own registers from 606.5
+to 894.9 ps (slow), 439.0 to 696.1 ps (typical) and 338.8 to 586.8 ps (fast),
+and at the partition clock pins from 386.5 to 509.6 ps, 311.7 to 419.1 ps and
+271.9 to 370.6 ps, so neither minimum is the least arrival at a clock pin. How the model derives it is not
+traced (see Open items); the minima must not be used for balancing, and the
+mean arrivals above are the figures to balance against. On the build of run
 top_route_2 the fast model gave 417.0 to 422.8 ps, a spread of 6 ps, where the
 clock pins of the top's registers and partitions spanned 330.1 to 615.2 ps;
 the models of top_route_6 do not show that narrow spread.
@@ -250,7 +255,8 @@ rule of twice the spacing, and the tree above the leaves starts at M6.
 The partition's own model gives 211.3 to 273.5 ps at the slow corner, 159.9
 to 213.8 ps at typical and 131.2 to 181.4 ps at the fast corner (``make
 views`` on the signed-off build of run bank_route_4; its mean clock arrivals
-there are 262.9, 196.7 and 160.4 ps). On the signed-off build of run
+there are 262.9, 196.7 and 160.4 ps, and its registers' clock pins see 200.7
+to 287.2 ps, 151.9 to 224.5 ps and 124.7 to 190.5 ps). On the signed-off build of run
 bank_route_4 its registers on port paths lie within 21.2 ps (SS) and 16.1 ps
 (FF) of its mean of 286.3 and 173.7 ps (``make bank-clocks``), and sign-off's
 ``clocks`` check reads 23.9 ps.
@@ -465,7 +471,8 @@ Item                                Figure                                      
 Clock balance of the partitions     Banks 0, 1, 4 and 5 about 55 to 70 ps after banks 2, 3,    open
                                     6 and 7 at the slow corner (``make clocks``)
 Minimum clock-tree path of the      486.0 ps at typical against 406.8 ps at the slow corner    open
-top's models                        (rising edge); not traced
+top's models                        (rising edge); neither is the least arrival at a clock
+                                    pin in a session of that corner; not traced
 AXI timing in the top's model       No arcs on ``axi_*`` and ``ctrl_rst_n``                    open
 Monitor signals                     No port or channel reserved through the block              open
 ==================================  =========================================================  ======================

@@ -53,6 +53,19 @@ The mean clock arrivals that the resolved constraints count from::
     knoll_smem  core_clk  slow 725.2 ps  typical 555.4 ps  fast 461.3 ps
     knoll_smem  ctrl_clk  slow 669.8 ps  typical 477.4 ps  fast 368.2 ps
 
+Since commit 47d1e5e the model sessions also print the earliest and latest rising
+arrival at the clock pins, which each folder's README lists, because the
+models' clock-tree path figures are not these arrivals (the top's slow model
+gives 406.8 to 852.3 ps and its typical one 486.0 to 663.0 ps)::
+
+    smem_bank   registers  slow 200.7 to 287.2 ps  typical 151.9 to 224.5 ps  fast 124.7 to 190.5 ps
+    knoll_smem  registers  slow 606.5 to 894.9 ps  typical 439.0 to 696.1 ps  fast 338.8 to 586.8 ps
+    knoll_smem  partition  slow 386.5 to 509.6 ps  typical 311.7 to 419.1 ps  fast 271.9 to 370.6 ps
+                clock pins
+
+The views were written again with that change, with the same mean arrivals.
+``make views-bad`` now also fails on the missing clock pin arrivals of each corner.
+
 The kit has one extraction rule set, so the three SPEF files of a level are
 equal (checked by checksum on the partition's). ``make views-bad`` (the
 partition with an empty parasitics folder) failed as it must, naming the three
