@@ -73,6 +73,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (abstract match, clock report, scan shift simulation, flat timing, size figures, hand-off views, power of the three workloads, the drop at 1.25 times full load, and the four-state power-on simulation), each check that has a spoiled-input case with that case too |
 | `make abstract-match`, `make abstract-match-bad` | The top's layout against the routed partition's abstract, and the same check on a spoiled abstract, which it must reject |
 | `make clocks`, `make scan-sim-bank`, `make scan-sim-top`, `make flat-timing`, `make size-figures` | The project's own checks on the final databases, each also run by `make signoff` |
+| `make views`, `make views-bad` | The hand-off views of both levels in `build/views` (GDS, LEF, netlist, timing model and SPEF at SS, TT and FF, constraints as signed off and resolved per corner, clock pin arrivals), from the final databases and the parasitics of the sign-off run on the same database, which must have run; and the partition without parasitics, which it must reject (about 11 minutes) |
 | `make xcheck` | The four-state power-on simulation of the RTL in Icarus (no control output unknown after reset), also run by `make check` and `make signoff` |
 | `make top-ir-early` | Static drop of the top grid on its floorplan with uniform loads (estimate) |
 | `make top-congestion` | Global route of the placed top, its congestion map and pictures |
