@@ -55,7 +55,7 @@ The open items, in order:
 3. Clock balance at the top: the partitions' registers are about 55 ps apart between banks 0, 1, 4 and 5 and banks 2, 3, 6 and 7 at SS (`make clocks` on `top_route_4`), because the routed trunk's west half detours around the west spine's wiring on M6 and M7.
 4. Detailed routing of the top: 1 h 28 min at 14 threads on this machine for `top_route_6` (peak 29.0 GB), with 37,481 violations after the first pass, most in the west 300 um of the spine where the top's logic is packed (`runs/closure_4.rst`).
 5. The flow's timing against sign-off at the top: its final report still times the ports against the reference register fixed before routing (`runs/closure_8.rst`, `runs/closure_5.rst`). The ECO's summary after the swaps reads the routed layout with the routed reference register: setup +7.83 ps on `top_route_6`, under the flow's response-ready budgets, which are 40 ps tighter than the specification's, against sign-off's +16.3 ps (`runs/closure_10.rst`).
-6. Release 1.0 from one `make signoff` on a clean checkout has not run. On this machine it takes about 6.5 hours: both levels to GDS about 4.6 hours (partition 1 hour; top synthesis to global route 35 minutes, hold stage 75, detailed route 88, ECO and final 18), the two sign-off runs about 1 hour, and the own checks about 1 hour.
+6. Release 1.0 from one `make signoff` on a clean checkout has not run. Estimated from its stages' times measured on this machine, it takes about 6.5 hours: both levels to GDS about 4.6 hours (partition 1 hour; top synthesis to global route 35 minutes, hold stage 75, detailed route 88, ECO and final 18), the two sign-off runs about 1 hour, and the own checks about 1 hour.
 
 Two `make` runs that share a level's stages must not run side by side: the stage check writes its `.want` file in place, and one run can read the other's half-written file and start the stage again. This happened once, on the partition's placement; the runs were stopped, the overwritten intermediate databases (global placement without I/O and I/O placement) are products of unchanged inputs, and every recorded stage checked unchanged afterwards.
 
